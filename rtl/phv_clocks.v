@@ -1,0 +1,69 @@
+// -----------------------------------------------------------------------------
+// phv_clocks.v : shift-clock divider, clock multiplexers and core reset
+// -----------------------------------------------------------------------------
+
+module phv_clocks (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       test_mode,
+    output wire       clk_top,
+    output wire [3:0] clk_pair,
+    output wire       rst_core_n,
+    output wire [1:0] shift_phase
+);
+
+    // Shift-clock divider
+    // The Johnson counter runs on the raw pin clock and is held in reset outside
+    // test mode. Its asynchronous reset makes phase 0 rise first after rst_n.
+    wire divider_rst_n = rst_n & test_mode;
+
+    reg phase_q0;
+    reg phase_q1;
+
+    always @(posedge clk or negedge divider_rst_n) begin
+        if (!divider_rst_n) begin
+            phase_q0 <= 1'b0;
+            phase_q1 <= 1'b0;
+        end else begin
+            phase_q0 <= ~phase_q1;
+            phase_q1 <= phase_q0;
+        end
+    end
+
+    wire [3:0] shift_clk;
+
+    assign shift_clk[0] = phase_q0;
+    assign shift_clk[1] = phase_q1;
+    assign shift_clk[2] = ~phase_q0;
+    assign shift_clk[3] = ~phase_q1;
+    assign shift_phase  = {phase_q1, phase_q0};
+
+    // Clock multiplexers
+    phv_clock_mux u_mux_top (
+        .clk_functional (clk),
+        .clk_test       (shift_clk[0]),
+        .select_test    (test_mode),
+        .clk_out        (clk_top)
+    );
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : g_pair
+            phv_clock_mux u_mux_pair (
+                .clk_functional (clk),
+                .clk_test       (shift_clk[pair]),
+                .select_test    (test_mode),
+                .clk_out        (clk_pair[pair])
+            );
+        end
+    endgenerate
+
+    // Core reset
+    phv_reset_sync u_reset_sync (
+        .clk        (clk_top),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (rst_core_n)
+    );
+
+endmodule
