@@ -59,8 +59,8 @@ Port                             Dir   Width   Function
 ``rst_n``                        in    1       synchronous reset, active low
 ``stage``                        in    3       stage number, tied by the top
 ``dependency``                   in    2       type of the boundary to the west, static
-``vector_valid``                 in    1       data vector present
-``vector_config``                in    1       profile write addressed to this stage
+``vector_valid``                 in    1       transfer present
+``vector_config``                in    1       with vector_valid, a profile write
 ``vector_data``                  in    256     vector or packet from the delay line
 ``forward_in_data``              in    256     predecessor's merged results
 ``forward_in_enable``            in    32      predecessor's merged enables
@@ -81,8 +81,10 @@ Port                             Dir   Width   Function
 
 The top ties ``stage`` of tile k to k, ``dependency`` of tile 0 to
 concurrent, and ``forward_in_data`` and ``forward_in_enable`` of tile 0 to
-zero. When both ``vector_valid`` and ``vector_config`` are set, the
-transfer is taken as a profile write.
+zero. ``vector_valid`` alone marks a data vector, and ``vector_valid``
+with ``vector_config`` a profile write addressed to this stage.
+``vector_config`` alone marks a packet of another block in line 7, which
+the tile ignores and the egress passes on.
 
 3 TAP Registers
 ===============

@@ -174,6 +174,7 @@ Register            Content                                       Edge
 =================== ============================================= =======
 ``vector_q``        vector, valid and configuration flags         S
 ``profile_q``       enable and 24 selects of the chosen profile   S
+``left_data_q``     bytes as the predecessor left them            S
 ``forward_in_q``    forwarded data and enables from the west      S - delta + 8
 ``select_q``        24 selected bytes, profile number, valid      S + 1
 ``key_q``           keys, profile number, valid                   S + 2
@@ -182,8 +183,10 @@ alignment line      ``forward_in_q`` delayed by delta - 2          S + 6
 ``forward_out_q``   ``action_q`` merged over the aligned input    S + 7
 =================== ============================================= =======
 
-The profile lookup is done in the cycle that loads ``vector_q``, so the
-crossbar cycle holds only select decoding and the 64:1 byte multiplexers.
+The profile lookup is done in the cycle that loads ``vector_q``, and the
+bytes as the predecessor left them (sources 32 to 63) are registered in
+``left_data_q`` at the same edge, so the crossbar cycle holds only select
+decoding and the 64:1 byte multiplexers.
 The key leaves the tile during cycle S + 2. The match unit returns the
 action result during cycle S + 5, exactly three cycles later, and the
 tile samples it at edge S + 6. The alignment line delays the forward
@@ -264,7 +267,8 @@ ignored) and closes the ingress for a drain window of
 at edge T. Transfers sampled at edges T+1 to T+W are handled as follows.
 
 * Type writes of this block join the pending set. A later write to a
-  stage replaces an earlier one.
+  stage replaces an earlier one. A type write sampled at edge T+W still
+  joins the set and takes effect with it.
 * Every other transfer, data, profile write or packet of another block,
   is dropped and produces no key and no egress vector.
 
@@ -304,6 +308,9 @@ the BIST controller does the following.
 When ``run`` is cleared, every flag is cleared again and the tiles are
 released, and the ingress reopens. No march data reach a key or the
 egress. The status stays readable until the next start or a core reset.
+Because the tiles are held in reset, every profile is disabled after
+BIST and must be written again; the dependency types are kept. A march
+stopped before it finishes leaves ``busy`` and ``done`` clear.
 
 SRAM number 4k+q is quarter q of delay line k, which holds vector bits
 [64q+63:64q]. When the ``inject`` bit is set as the test starts, the
@@ -390,7 +397,10 @@ Mode         Clock at ``clk``          test_mode   scan_enable    Tiles
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
 boundary-scan register, since the block's ports are inside the switch
 die. ``tdo`` changes on the falling edge of ``tck`` and is driven low
-outside the Shift-IR and Shift-DR states. The registers are described in
+outside the Shift-IR and Shift-DR states. The instruction and BIST
+control registers are loaded on the falling edge of ``tck`` in
+Update-IR and Update-DR, as the standard defines. Test-Logic-Reset,
+reached by ``trst_n`` or by ``tms``, clears the BIST control register. The registers are described in
 the interface specification. TAP signals cross to the core through
 two-flop synchronizers, and BIST status crosses back the same way.
 

@@ -1,0 +1,174 @@
+==========================================
+Quarry-PHV Design Review
+==========================================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work began, from the
+requirements and the plan alone, by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second review of the plan added findings R13 to R15. Each
+finding below gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. No requirement was
+eased.
+
+Bench runs are named by their ``+test`` argument. Flow runs and
+sign-off items are named by their target or check.
+
+2 Findings
+==========
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One tile netlist is placed eight times, but stage k's profile
+       number lies in vector bits [3k+2:3k]. With byte 0 = 0x05 and
+       byte 1 = 0x01, stage 0 must use profile 5, stage 2 profile 4 and
+       stage 3 profile 0, yet every tile would read the same three
+       bits.
+     - high
+     - A ``stage[2:0]`` tile input, tied by the top, selects the field.
+     - ``+test=profiles``: a different profile number in every stage,
+       keys checked per stage.
+   * - R2
+     - Stage 0 writes byte 20 only on a hit and stage 1 keys on byte 20.
+       On a miss the forwarded byte is stale, and no fixed select is
+       right on both hit and miss.
+     - high
+     - Crossbar sources 32 to 63 are the bytes as the predecessor left
+       them: the forwarded byte where its enable is set, the vector's
+       byte elsewhere.
+     - ``+test=workload`` and ``+test=mixed``, with partly clear
+       enables.
+   * - R3
+     - A profile write at t and a vector using that profile at t+1: the
+       lookup and the table write happen at the same edge, so the vector
+       takes the old selects.
+     - medium
+     - The table write is bypassed into the lookup.
+     - ``+test=config``, a profile write directly followed by a vector
+       using it.
+   * - R4
+     - A profile write to all stages at T and a type write at T+20: some
+       stages load the profile and others never do, and tiles send keys
+       for discarded packets. A packet inside tile 7 when its type
+       changes would merge with another packet's result.
+     - high
+     - A type write closes the ingress for a drain window. Packets ahead
+       finish under the old offsets; packets in the window are dropped;
+       type writes in it join the pending set; new types apply at the
+       window's end.
+     - ``+test=config``, profile writes followed back to back by type
+       writes in mid-traffic.
+   * - R5
+     - With ``PROFILES`` at 8 no spare profile number is left to skip a
+       stage.
+     - low
+     - Every profile has an enable bit; a disabled profile or a number
+       of ``PROFILES`` or more sends no key.
+     - ``+test=profiles`` with a disabled profile and an out-of-range
+       number; the bench at ``PROFILES`` 2 and 8 (``make bench-profiles``).
+   * - R6
+     - At FF each SRAM input needs 50 ps of hold, so each of 2,160
+       write-bus nets needs one to five hold buffers, 160 to 790 um2
+       against about 280 um2 allowed.
+     - high
+     - The SRAM clock pins hang on an early branch of the top tree,
+       about 60 ps ahead of the write-bus registers.
+     - The hold-buffer share script, by class, in the functional and
+       shift modes.
+   * - R7
+     - A 6,600 um2 tile at 52% leaves too little area for the logic once
+       scan and repair add 8 to 24%.
+     - medium
+     - The L is sized from the scan netlist plus 15% growth.
+     - The utilization script on each placement and the floorplan
+       check in CI.
+   * - R8
+     - BIST started in mid-traffic overwrites SRAM words that valid
+       flags still mark, so keys and egress vectors carry march data.
+     - high
+     - While BIST runs the ingress is closed, the tiles are held in
+       reset and the egress is idle; every flag is cleared at start and
+       end.
+     - ``+test=bist``, BIST entered and left under traffic, with an
+       injected failure and a transfer right after BIST ends.
+   * - R9
+     - OpenSTA passes no edge through an ASAP7 clock gate whose test
+       enable is held at 1, so the flow's shift hold repair never sees
+       registers behind gates.
+     - medium
+     - The flow's repair constraints leave ``test_mode`` and
+       ``scan_enable`` free; only the sign-off modes hold them.
+     - Shift-mode hold in the first full sign-off run, against the
+       flow's last figure.
+   * - R10
+     - The Johnson-counter divider stays unknown in four-state
+       simulation, and started two states off, phase 3 captures before
+       phase 0.
+     - medium
+     - Divider flops with asynchronous resets on the raw ``clk``,
+       released by ``rst_n``, so phase 0 rises first.
+     - The scan shift simulation from an unknown start and the
+       four-state reset simulation.
+   * - R11
+     - The sign-off macro check compares bounding boxes, so the 32
+       SRAMs in the tile notches are reported as overlapping their
+       tiles.
+     - high
+     - None in the design: the L-shaped tile is a requirement. The item
+       stays open as a tool row, and the project's own outline check of
+       the SRAMs against the L-shaped tiles stands in.
+     - The own outline check on every top placement, seen to fail with
+       an SRAM moved into a tile body.
+   * - R12
+     - Boundary 1 match-dependent and boundary 2 concurrent: stage 2 keys
+       on a byte that stage 0 writes, which reaches tile 2 six cycles
+       after its crossbar has used it.
+     - medium
+     - At a boundary that is not match-dependent, sources 32 to 63 read
+       the vector's own bytes; the compiler marks a stage
+       match-dependent whenever its key uses an earlier result.
+     - ``+test=mixed``, a key on forwarded sources across a concurrent
+       boundary.
+   * - R13
+     - With every boundary concurrent and continuous traffic, type
+       writes make every boundary match-dependent. When the window ends,
+       line 7 reads entries written about 26 cycles before the window,
+       still marked valid, and the egress emits them again.
+     - high
+     - When the window ends, the valid, configuration and pass flags of
+       all eight delay lines are cleared in the cycle that loads the new
+       offsets.
+     - ``+test=config``, a lengthening type write after all-concurrent
+       traffic, checking that no vector leaves twice.
+   * - R14
+     - The second block of a sixteen-stage pipe never receives its
+       configuration: the first block takes every packet as its own and
+       never passes one on.
+     - high
+     - A block number in the packet, a tied ``block_id`` input and an
+       ``egress_config`` output. A block passes packets of other blocks
+       to its egress unchanged, without keys.
+     - ``+test=config``, packets of another block passed to the egress.
+   * - R15
+     - Lowering ``scan_enable`` 3 ns after phase 0 leaves tiles 4 to 7
+       one shift short, and no port shows the phase.
+     - medium
+     - The divider state is driven on ``shift_phase``. The tester
+       changes ``scan_enable`` only with ``clk`` stopped after the phase
+       3 edge and allows 10 ns to settle.
+     - ``+test=reset`` checks the phase order; the settling time of
+       ``scan_enable`` at every flop is checked from the routed
+       netlist's shift-mode timing.
