@@ -78,7 +78,8 @@ The findings are listed in the table below.
      - Every profile has an enable bit; a disabled profile or a number
        of ``PROFILES`` or more sends no key.
      - ``+test=profiles`` with a disabled profile and an out-of-range
-       number; the bench at ``PROFILES`` 2 and 8 (``make bench-profiles``).
+       number, at the delivered ``PROFILES`` of 8 and at 2 and 4
+       (``make bench-profiles``).
    * - R6
      - At FF each SRAM input needs 50 ps of hold, so each of 2,160
        write-bus nets needs one to five hold buffers, 160 to 790 um2

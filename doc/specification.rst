@@ -36,15 +36,19 @@ The parameters below are fixed for the delivered block.
 ============== ======= ===================================================
 Name           Value   Meaning
 ============== ======= ===================================================
-``PROFILES``   4       key-select profiles per tile (2 to 8 allowed)
+``PROFILES``   8       key-select profiles per tile (2 to 8 allowed)
 MATCH_LATENCY  3       cycles from key to action result at the tile pins
 Stages         8       tiles per block
 Delay line     64      entries, four 64x64 SRAMs per line
 ============== ======= ===================================================
 
-``PROFILES`` is a parameter of ``phv_stage``. The delivered value is
-recorded in the design's run records together with the cell counts that
-decided it.
+``PROFILES`` is a parameter of ``phv_stage``. It was set to bring the
+tile nearest its planned 25,000 cells. No value from 2 to 8 reaches that
+figure: synthesis gives 21,183 cells at 2, 21,844 at 4, 23,154 at 6 and
+24,296 at 8, so the value is 8 and the tile's planned size is about
+24,300 cells. The top has about 21,700 cells of its own after synthesis,
+against 18,000 planned, because its egress copy and delay-line flags are
+registers.
 
 3 Data Formats
 ==============

@@ -18,8 +18,8 @@ from tap_model import (Tap, TapMachine, IR_IDCODE, IR_BIST_CTRL, IR_BIST_STATUS,
                        LAST_SAFE_EDGE, MARCH_SETTLE)
 
 COMMAND_LINE = "python3 model/generate.py --out tests/cases"
-DELIVERED_PROFILES = 4
-VARIANT_PROFILES = (2, 8)
+DELIVERED_PROFILES = 8
+VARIANT_PROFILES = (2, 4)
 
 # Runs marked shared use profiles 0 and 1 only, so one set of cases serves
 # every PROFILES value
@@ -36,6 +36,7 @@ OP_FIGURE_TIME = 0x08
 OP_LABEL = 0x09
 OP_PHASE_TEST = 0x0A
 OP_RESET_PULSE = 0x0B
+OP_TCK_HOLD = 0x0C
 OP_END = 0x0F
 
 NOISE_INGRESS = 0x1
@@ -716,14 +717,21 @@ def run_bist_reset(profiles):
     march_start = tap.march[0]
     status_op = run.tap_scan(max(start_op.end + 2, march_start + MARCH_SETTLE), IR_BIST_STATUS, 35)
 
-    # A new index is not taken until run rises, which a core reset causes
+    # A new index is not taken until run rises, which a core reset causes.
+    # TCK is stopped low, as IEEE 1149.1 allows, from before the reset until
+    # the second march is done, so the TAP never sees done fall. The first
+    # read after TCK restarts must still give the map of the second march.
     index = 4 * 2 + 0
     change_op = run.tap_scan(status_op.end + 2, IR_BIST_CTRL, 8, 0x03 | (index << 2))
+    hold = change_op.end + 2
+    run.ctl(hold, OP_TCK_HOLD, 1)
     fall = change_op.end + 20
     run.label(fall, "restart")
     run.core_reset(fall, fall + 5)
     march_start = tap.march[0]
-    restart_op = run.tap_scan(max(fall + 10, march_start + MARCH_SETTLE), IR_BIST_STATUS, 35)
+    release = march_start + MARCH_SETTLE
+    run.ctl(release, OP_TCK_HOLD, 0)
+    restart_op = run.tap_scan(release + 2, IR_BIST_STATUS, 35)
 
     # Clearing run, then a core reset, clears the status
     stop_op = run.tap_scan(restart_op.end + 2, IR_BIST_CTRL, 8, 0x00)

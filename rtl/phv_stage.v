@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module phv_stage #(
-    parameter PROFILES = 4
+    parameter PROFILES = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

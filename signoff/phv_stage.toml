@@ -5,9 +5,13 @@
 include = "signoff/phv_stage.limits.toml"
 design  = "designs/phv_stage.json"
 
+# The database judged: final, or place while the layout is not routed
+[vars]
+database = "final"
+
 [files]
 synth = "build/phv_stage/synth.v"
-odb   = "build/phv_stage/final.odb"
+odb   = "build/phv_stage/$database.odb"
 gds   = "build/phv_stage/final.gds"
 
 # Power from the sustained workload, between the figures it prints

@@ -5,9 +5,13 @@
 include = "signoff/phv_top.limits.toml"
 design  = "designs/phv_top.json"
 
+# The database judged: final, or place while the layout is not routed
+[vars]
+database = "final"
+
 [files]
 synth = "build/phv_top/synth.v"
-odb   = "build/phv_top/final.odb"
+odb   = "build/phv_top/$database.odb"
 gds   = "build/phv_top/final.gds"
 
 # Delay-line SRAM: the kit's LEF and typical Liberty, the project's own model

@@ -34,6 +34,7 @@ module phv_tb;
     localparam logic [7:0] OP_LABEL         = 8'h09;
     localparam logic [7:0] OP_PHASE_TEST    = 8'h0A;
     localparam logic [7:0] OP_RESET_PULSE   = 8'h0B;
+    localparam logic [7:0] OP_TCK_HOLD      = 8'h0C;
     localparam logic [7:0] OP_END           = 8'h0F;
 
     localparam int KIND_IR_DR     = 1;
@@ -127,6 +128,7 @@ module phv_tb;
     bit loaded;
     bit run_over;
     bit tap_busy;
+    bit tck_hold;
     bit [1:0] noise;
 
     task automatic fail(input string message);
@@ -192,8 +194,9 @@ module phv_tb;
     initial begin
         tck = 1'b0;
         #((CLOCK_START_PS + TCK_PHASE_PS) * 1ps);
+        // A held TCK skips whole periods, so later edges keep the model's grid
         forever begin
-            tck = 1'b1;
+            if (!tck_hold) tck = 1'b1;
             #(TCK_HALF_PS * 1ps);
             tck = 1'b0;
             #(TCK_HALF_PS * 1ps);
@@ -468,6 +471,7 @@ module phv_tb;
                     trst_n = argument[0];
                     if (argument[0]) tap_known = 1;
                 end
+                OP_TCK_HOLD: tck_hold = argument[0];
                 OP_BLOCK_ID: block_id = argument[2:0];
                 OP_NOISE:    noise = argument[1:0];
                 OP_JUDGE:    judge = argument[0];
@@ -742,6 +746,7 @@ module phv_tb;
         run_over = 0;
         noise = 0;
         tap_known = 0;
+        tck_hold = 0;
         tap_state = TEST_LOGIC_RESET;
         key_pointer = 0;
         egress_pointer = 0;
