@@ -1,0 +1,231 @@
+# ==============================================================================
+# Makefile : implementation flow of the stage tile and the top
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_THREADS ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+export NUM_THREADS FLOW_HOME
+
+LEVELS := phv_stage phv_top
+STAGES := synth floorplan pdn place
+
+.PHONY: all clean abstract check run FORCE $(STAGES)
+
+ifeq ($(LEVEL),)
+
+# ------------------------------------------------------------------------------
+# Both levels, tile first
+# ------------------------------------------------------------------------------
+
+all: place
+
+$(STAGES) abstract check:
+	$(MAKE) LEVEL=phv_stage $@
+	$(MAKE) LEVEL=phv_top $@
+
+phv_stage-% phv_top-%:
+	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))
+
+# ------------------------------------------------------------------------------
+# Verification and continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: cases bench bench-profiles ci
+
+cases:
+	python3 model/generate.py --out tests/cases
+
+bench:
+	sh tb/run.sh --check-cases
+
+bench-profiles:
+	sh tb/run.sh --profiles 2
+	sh tb/run.sh --profiles 4
+
+ci:
+	bash scripts/ci.sh
+
+else
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+SETTINGS := flow/platform.mk flow/$(LEVEL).mk
+include $(SETTINGS)
+FLOW_VARIABLES := $(sort $(shell sed -n 's/^\([A-Za-z][A-Za-z0-9_]*\) *[:?+]*=.*/\1/p' $(SETTINGS)))
+
+STAGE_PREFIXES   := SYNTH FLOORPLAN PDN PLACE ABSTRACT CTS ROUTE FINAL
+COMMON_VARIABLES := $(filter-out $(addsuffix _%,$(STAGE_PREFIXES)) SDC SDC_FILES,$(FLOW_VARIABLES))
+
+BUILD_DIR := build/$(LEVEL)
+KIT_DIR   := $(BUILD_DIR)/kit
+LOG_DIR   := $(BUILD_DIR)/logs
+
+# ------------------------------------------------------------------------------
+# Run-time copies of the kit
+# ------------------------------------------------------------------------------
+
+VT_TAGS  := $(patsubst %VT,%,$(VT_LIST))
+SC_LEFS  := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+kit_libs  = $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),$(KIT_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(CORNER_$(1)),$(group)).lib))
+DFF_LIB  := $(KIT_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_LIST))_$(CORNER_slow)_nldm_220123.lib
+
+LIBS_slow := $(call kit_libs,slow)
+LIBS_fast := $(call kit_libs,fast)
+LIBS_typ  := $(call kit_libs,typ)
+
+SRAM_LIB_slow := $(KIT_DIR)/$(SRAM_CELL)_slow.lib
+SRAM_LIB_fast := $(KIT_DIR)/$(SRAM_CELL)_fast.lib
+SRAM_LIB_typ  := $(KIT_DIR)/$(SRAM_CELL)_typ.lib
+
+KIT_FILES := $(foreach corner,$(CORNERS),$(LIBS_$(corner)) $(SRAM_LIB_$(corner)))
+
+$(KIT_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(KIT_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# One timing view serves every corner, so each corner reads a renamed copy
+$(KIT_DIR)/$(SRAM_CELL)_%.lib: $(SRAM_LIB)
+	@mkdir -p $(@D)
+	sed '1s/library *( *$(SRAM_CELL) *)/library($(SRAM_CELL)_$*)/' $< > $@
+
+export LEVEL BUILD_DIR SC_LEFS LIBS_slow LIBS_fast LIBS_typ DFF_LIB
+export SRAM_LIB_slow SRAM_LIB_fast SRAM_LIB_typ
+export $(FLOW_VARIABLES)
+export QT_QPA_PLATFORM = offscreen
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage's manifest holds its settings and the hash of every input file, and
+# it is rewritten only when that content changes. Its date then tells make
+# whether the stage must run again, and a file touched but unchanged costs
+# nothing.
+define manifest
+	@mkdir -p $(@D)
+	@{ $(foreach variable,$(sort $(COMMON_VARIABLES) $(filter $(1)_%,$(FLOW_VARIABLES))),printf '%s=%s\n' '$(variable)' '$($(variable))';) \
+	   sha256sum $(sort $(2)); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(LEVEL) $(1): inputs changed"; fi
+endef
+
+openroad_run = mkdir -p $(LOG_DIR) && \
+	$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
+
+OPENROAD_COMMON := flow/common.tcl
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_INPUTS := $(SYNTH_RTL) $(SYNTH_BLACKBOX_RTL) flow/synth.tcl flow/clock_gate.v flow/clock_mux.v
+
+$(BUILD_DIR)/synth.manifest: FORCE | $(SYNTH_INPUTS)
+	$(call manifest,SYNTH,$(SYNTH_INPUTS))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.manifest | $(KIT_FILES)
+	mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	TMPDIR=/tmp $(YOSYS) -q -c flow/synth.tcl -l $(LOG_DIR)/synth.log > /dev/null
+
+synth: $(BUILD_DIR)/synth.v
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan flops and pins
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v $(OPENROAD_COMMON) flow/scan_swap.tcl $(FLOORPLAN_SCRIPT) $(FLOORPLAN_MACRO_FILES)
+
+$(BUILD_DIR)/floorplan.manifest: FORCE $(BUILD_DIR)/synth.v $(FLOORPLAN_MACRO_FILES)
+	$(call manifest,FLOORPLAN,$(FLOORPLAN_INPUTS))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.manifest | $(KIT_FILES)
+	$(call openroad_run,$(FLOORPLAN_SCRIPT),floorplan)
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+PDN_INPUTS := $(BUILD_DIR)/floorplan.odb $(OPENROAD_COMMON) $(PDN_SCRIPT)
+
+$(BUILD_DIR)/pdn.manifest: FORCE $(BUILD_DIR)/floorplan.odb
+	$(call manifest,PDN,$(PDN_INPUTS))
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.manifest | $(KIT_FILES)
+	$(call openroad_run,$(PDN_SCRIPT),pdn)
+
+pdn: $(BUILD_DIR)/pdn.odb
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+PLACE_INPUTS := $(BUILD_DIR)/pdn.odb $(OPENROAD_COMMON) flow/place.tcl $(PLACE_REGIONS) $(SDC) $(SDC_FILES)
+
+$(BUILD_DIR)/place.manifest: FORCE $(BUILD_DIR)/pdn.odb | $(SDC)
+	$(call manifest,PLACE,$(PLACE_INPUTS))
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.manifest | $(KIT_FILES)
+	$(call openroad_run,flow/place.tcl,place)
+
+place: $(BUILD_DIR)/place.odb
+
+# ------------------------------------------------------------------------------
+# Abstract views of the tile for the top
+# ------------------------------------------------------------------------------
+
+ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(OPENROAD_COMMON) flow/abstract.tcl $(ABSTRACT_SDC) $(SDC_FILES)
+
+$(BUILD_DIR)/abstract.manifest: FORCE $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb | $(ABSTRACT_SDC)
+	$(call manifest,ABSTRACT,$(ABSTRACT_INPUTS))
+
+# One session a corner, the first also writes the LEF
+ABSTRACT_KIT_FILES = $(foreach corner,$(ABSTRACT_CORNERS),$(LIBS_$(corner)) $(SRAM_LIB_$(corner)))
+
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/abstract.manifest | $(KIT_FILES) $(ABSTRACT_KIT_FILES)
+	$(foreach corner,$(ABSTRACT_CORNERS),export ABSTRACT_CORNER=$(corner) && $(call openroad_run,flow/abstract.tcl,abstract_$(corner)) && ) true
+
+abstract: $(BUILD_DIR)/$(LEVEL).lef
+
+# The top reads the tile's views, which a make of the tile level keeps current.
+# That make must not see this level's settings in its environment.
+ifneq ($(FLOORPLAN_TILE_LEF),)
+$(FLOORPLAN_TILE_LEF) $(FLOORPLAN_TILE_LIBS) $(FLOORPLAN_TILE_NOTCH) &: FORCE
+	env $(addprefix -u ,$(FLOW_VARIABLES)) $(MAKE) LEVEL=phv_stage abstract
+endif
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+CHECK_STAGE ?= place
+
+check: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Any script in the level's settings, for views and checks
+# ------------------------------------------------------------------------------
+
+run:
+	$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(SCRIPT)
+
+endif
+
+FORCE:

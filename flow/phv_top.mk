@@ -1,0 +1,67 @@
+# ==============================================================================
+# phv_top.mk : flow settings of the top
+# ==============================================================================
+
+DESIGN         = phv_top
+SDC            = constraints/phv_top/flow.sdc
+SDC_FILES      = $(wildcard constraints/phv_top/*)
+
+# Scan chains are stitched after global placement
+SCAN_STITCHED  = 0
+
+# Signal routing, M1 for cell pins only
+ROUTING_LAYERS = M2-M7
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The tile is hardened once, so the top sees its ports only
+SYNTH_RTL          = $(filter-out rtl/phv_stage.v rtl/phv_stage_%.v rtl/phv_clock_gate.v rtl/phv_clock_mux.v,$(sort $(wildcard rtl/*.v)))
+SYNTH_BLACKBOX_RTL = rtl/phv_stage.v
+SYNTH_PERIOD_PS    = 943
+
+# Registers mapped before flattening, so no two units share one
+SYNTH_HIERARCHICAL = 1
+
+# Clock multiplexer as an AND-OR cell, select inverted on its second pair
+SYNTH_CLOCK_MUX    = AO22x2_ASAP7_75t_$(VT_PRIMARY)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_SCRIPT         = flow/floorplan_top.tcl
+FLOORPLAN_SCAN_EXCLUDE   = u_tap.* u_clocks.u_reset_sync.* u_clocks.phase_q*
+FLOORPLAN_TILE           = phv_stage
+FLOORPLAN_TILE_LEF       = build/phv_stage/phv_stage.lef
+FLOORPLAN_TILE_LIBS      = build/phv_stage/phv_stage_slow.lib build/phv_stage/phv_stage_fast.lib build/phv_stage/phv_stage_typ.lib
+FLOORPLAN_TILE_NOTCH     = build/phv_stage/phv_stage_notch.tcl
+FLOORPLAN_MACRO_FILES    = $(FLOORPLAN_TILE_LEF) $(FLOORPLAN_TILE_LIBS) $(FLOORPLAN_TILE_NOTCH)
+FLOORPLAN_CHANNEL        = 8.0
+FLOORPLAN_INGRESS_WIDTH  = 30.0
+FLOORPLAN_EGRESS_WIDTH   = 35.0
+FLOORPLAN_NORTH_BAND     = 3.0
+FLOORPLAN_SOUTH_STRIP    = 25.0
+FLOORPLAN_CORE_MARGIN    = 1.08
+FLOORPLAN_MACRO_HALO     = 1.0
+FLOORPLAN_PIN_LAYER_SIDE = M4
+FLOORPLAN_PIN_LAYER_EDGE = M5
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+PDN_SCRIPT         = flow/pdn_top.tcl
+PDN_M7_PITCH       = 5.4
+PDN_MESH_PITCH     = 25.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+PLACE_DENSITY        = 0.60
+PLACE_TIMING_DRIVEN  = 0
+PLACE_ROUTABILITY    = 0
+PLACE_PADDING        = 1
+PLACE_REGIONS        = flow/regions_top.tcl
