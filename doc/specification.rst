@@ -46,7 +46,7 @@ Delay line     64      entries, four 64x64 SRAMs per line
 tile nearest its planned 25,000 cells. No value from 2 to 8 reaches that
 figure: synthesis gives 21,183 cells at 2, 21,844 at 4, 23,154 at 6 and
 24,296 at 8, so the value is 8 and the tile's planned size is about
-24,300 cells. The top has about 21,700 cells of its own after synthesis,
+24,300 cells. The top has about 21,600 cells of its own after synthesis,
 against 18,000 planned, because its egress copy and delay-line flags are
 registers.
 

@@ -24,7 +24,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "phv_stage"
 lef  = "build/phv_stage/phv_stage.lef"
 gds  = "build/phv_stage/final.gds"
-lib  = { slow = "build/phv_stage/phv_stage_slow.lib", fast = "build/phv_stage/phv_stage_fast.lib" }
+lib  = { slow = "build/phv_stage/phv_stage_slow.lib", typical = "build/phv_stage/phv_stage_typ.lib", fast = "build/phv_stage/phv_stage_fast.lib" }
 
 # Power from the sustained workload, between the figures it prints
 [power]
