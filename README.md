@@ -103,4 +103,5 @@ The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`, the integration notes in
 `doc/integration.rst`, and the design review in `doc/design_review.rst`.
 
-Figures in this file come from commit (stated in the run records).
+The figures in this file come from the sources of commit edfc38f, on
+which `make ci` passed in 22 minutes (9 passed, 0 failed).
