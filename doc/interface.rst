@@ -173,7 +173,7 @@ TAP reset alone                              The TAP and ``run`` clear; traffic 
 Read of BIST status while running            ``busy`` is set; ``map`` may still change.
 ============================================ ==================================================
 
-After a core reset, the first accepted transfer is sampled at the third
+After a core reset, the first accepted transfer is sampled at the fourth
 rising edge of ``clk`` after ``rst_n`` rises. After BIST, the ingress
 reopens within five core cycles after the core sees ``run`` clear, and
 every transfer from then on is accepted.

@@ -316,6 +316,11 @@ Because the tiles are held in reset, every profile is disabled after
 BIST and must be written again; the dependency types are kept. A march
 stopped before it finishes leaves ``busy`` and ``done`` clear.
 
+The ingress registers ``bist_active``, the march operation and both
+clear pulses in one stage, so the operations enter the write bus
+aligned with the closing of the ingress, one cycle after the controller
+raises them. The egress registers its own copy of ``bist_active``.
+
 SRAM number 4k+q is quarter q of delay line k, which holds vector bits
 [64q+63:64q]. When the ``inject`` bit is set as the test starts, the
 march writes bit 0 of every word of SRAM ``index`` inverted, so that its
@@ -367,14 +372,21 @@ every core flop, because no ASAP7 scan flop has an asynchronous reset.
 In test mode the synchronizer is bypassed and the pin drives the reset
 directly.
 
-* From the first rising edge of ``clk`` after ``rst_n`` falls, the core
+The synchronized reset is registered once more in each unit of the
+top, inside the unit's placement region, and in each pair's tile reset
+register. Each net from the synchronizer therefore drives a few
+registers instead of every flop of the die, and every unit and tile
+enters and leaves reset at the same edge.
+
+* From the second rising edge of ``clk`` after ``rst_n`` falls, the core
   is in reset: ``key_valid``, ``egress_valid`` and ``egress_config`` are
-  low, ingress transfers are dropped and action results are ignored.
+  low and action results are ignored. Ingress transfers are dropped from
+  the first rising edge on.
 * The types return to match-dependent, every profile is disabled with
   its selects at zero, every flag is cleared and BIST returns to idle
   with its status cleared. The TAP is not affected.
 * The first ingress transfer accepted after a reset is the one sampled
-  at the third rising edge of ``clk`` after ``rst_n`` rises. If ``run``
+  at the fourth rising edge of ``clk`` after ``rst_n`` rises. If ``run``
   is still set in the BIST control register, BIST starts again.
 
 ``trst_n`` resets the TAP alone. It is asynchronous. The TAP goes to

@@ -179,11 +179,12 @@ dict for {stage x} $tile_origin {
     place_along $pins $edge_layer horizontal 0 $x [expr {$x + $body_width}]
 }
 
-# Clock and reset under the middle of the row, test and TAP under the ingress column
+# Clock, reset and the shift phase under the middle of the row, beside the
+# divider, and test and TAP under the ingress column
 set middle [expr {[dict get $tile_origin 4] - $::env(FLOORPLAN_CHANNEL)}]
-place_along [concat [port_bits clk] [port_bits rst_n] [port_bits test_mode] [port_bits scan_enable]] \
-    $edge_layer horizontal 0 $middle [expr {[dict get $tile_origin 4]}]
-set test [concat [lrange $scan_in 32 35] [lrange $scan_out 32 35] [port_bits shift_phase] [port_bits block_id] \
+place_along [concat [port_bits clk] [port_bits shift_phase] [port_bits rst_n] [port_bits test_mode] \
+    [port_bits scan_enable]] $edge_layer horizontal 0 $middle [expr {[dict get $tile_origin 4]}]
+set test [concat [lrange $scan_in 32 35] [lrange $scan_out 32 35] [port_bits block_id] \
     [port_bits tck] [port_bits trst_n] [port_bits tms] [port_bits tdi] [port_bits tdo]]
 place_along $test $edge_layer horizontal 0 $inset [expr {$first_x - $inset}]
 

@@ -84,7 +84,7 @@ class Run:
         self.ctl(8, OP_RESET, 1)
         self.ctl(8, OP_TRST, 1)
         self.resets.append((0, 8))
-        self.first_edge = 11
+        self.first_edge = 12
 
     # Control script
     def ctl(self, cycle, op, arg=0):
@@ -193,7 +193,7 @@ class Run:
         self.ctl(fall, OP_RESET, 0)
         self.ctl(rise, OP_RESET, 1)
         self.resets.append((fall, rise))
-        self.tap.core_reset(rise + 6)
+        self.tap.core_reset(rise + 7)
         self.types = [MATCH_DEPENDENT] * STAGES
         self.types[0] = CONCURRENT
 
@@ -525,10 +525,10 @@ def run_reset(profiles):
     run.label(edge, "reset")
     fall = edge
     rise = fall + 6
-    for cursor in range(edge, rise + 3):
+    for cursor in range(edge, rise + 4):
         run.data(cursor)
     run.core_reset(fall, rise)
-    edge = rise + 3
+    edge = rise + 4
     run.label(edge, "after")
     run.profile_write(edge, 0xFF, 1, 1, run.selects())
     run.data(edge + 1, [1] * STAGES)
@@ -542,10 +542,10 @@ def run_reset(profiles):
     run.type_write(edge, 0xFE, CONCURRENT)
     fall = edge + 10
     rise = fall + 3
-    for cursor in range(edge + 1, rise + 3):
+    for cursor in range(edge + 1, rise + 4):
         run.data(cursor)
     run.core_reset(fall, rise)
-    edge = rise + 3
+    edge = rise + 4
     run.profile_write(edge, 0xFF, 0, 1, run.selects())
     edge = run.traffic(edge + 1, 100)
     edge = max(edge + EGRESS_LATENCY + 56 + 2, run.tap.free_from() + 2)
@@ -556,14 +556,15 @@ def run_reset(profiles):
     pulse = edge
     run.ctl(pulse, OP_RESET_PULSE)
     run.resets.append((pulse, pulse))
-    run.tap.core_reset(pulse + 6)
+    run.tap.core_reset(pulse + 7)
     run.types = [MATCH_DEPENDENT] * STAGES
     run.types[0] = CONCURRENT
     run.data(pulse + 1)
     run.data(pulse + 2)
-    run.profile_write(pulse + 3, 0xFF, 0, 1, run.selects())
-    run.data(pulse + 4, [0] * STAGES)
-    edge = run.traffic(pulse + 5, 30)
+    run.data(pulse + 3)
+    run.profile_write(pulse + 4, 0xFF, 0, 1, run.selects())
+    run.data(pulse + 5, [0] * STAGES)
+    edge = run.traffic(pulse + 6, 30)
     edge = max(edge + EGRESS_LATENCY + 56 + 2, run.tap.free_from() + 2)
 
     # Shift clock order after rst_n in test mode ends the run

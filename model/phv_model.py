@@ -307,7 +307,7 @@ class Timeline:
 
     def in_reset(self, edge):
         for fall, rise in self.resets:
-            if fall + 1 <= edge <= rise + 2:
+            if fall + 1 <= edge <= rise + 3:
                 return True
         return False
 
@@ -334,7 +334,7 @@ class Timeline:
         block = self.block
         for edge in range(self.last_edge + 1):
             for fall, rise in self.resets:
-                if edge == fall + 1:
+                if edge == fall + 2:
                     block.cancel_from(edge)
                     block.reset_state()
             for start_low, start_high, end_low, end_high in self.bist:

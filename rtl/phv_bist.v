@@ -29,6 +29,18 @@ module phv_bist (
 );
 
     // -------------------------------------------------------------------------
+    // Local core reset
+    // -------------------------------------------------------------------------
+
+    // The core reset is registered once in every unit, so no reset net crosses
+    // the die in one cycle and all units leave reset at the same edge.
+    reg rst_local_n;
+
+    always @(posedge clk) begin
+        rst_local_n <= rst_n;
+    end
+
+    // -------------------------------------------------------------------------
     // States and sizes
     // -------------------------------------------------------------------------
 
@@ -39,9 +51,9 @@ module phv_bist (
 
     localparam [2:0] LAST_ELEMENT = 3'd5;
 
-    // The last operation has passed line 7 and its compare eleven cycles after
-    // it leaves this block. Five more cycles cover registers that the top may
-    // add on the long line_fail wires.
+    // The last operation has passed line 7 and its compare twelve cycles after
+    // it leaves this block, the ingress copy included. Four more cycles cover
+    // registers that the top may add on the long line_fail wires.
     localparam [5:0] DRAIN_CYCLES = 6'd16;
 
     // -------------------------------------------------------------------------
@@ -52,7 +64,7 @@ module phv_bist (
 
     phv_sync u_sync_run (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (rst_local_n),
         .data_in  (run_tck),
         .data_out (run_sync)
     );
@@ -87,7 +99,7 @@ module phv_bist (
     wire       data_bit   = background ^ (element == 3'd2) ^ (element == 3'd4) ^ phase;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             state <= IDLE;
         end else if (start) begin
             state <= MARCH;
@@ -101,7 +113,7 @@ module phv_bist (
     end
 
     always @(posedge clk) begin
-        if (!rst_n || !(marching || state == DRAIN)) begin
+        if (!rst_local_n || !(marching || state == DRAIN)) begin
             background <= 1'b0;
             element    <= 3'd0;
             phase      <= 1'b0;
@@ -127,7 +139,7 @@ module phv_bist (
     // -------------------------------------------------------------------------
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             bist_op_write   <= 1'b0;
             bist_op_read    <= 1'b0;
             bist_op_address <= 6'd0;
@@ -145,7 +157,7 @@ module phv_bist (
     // -------------------------------------------------------------------------
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             bist_active        <= 1'b0;
             bist_flag_clear    <= 1'b0;
             bist_compare_clear <= 1'b0;
@@ -159,7 +171,7 @@ module phv_bist (
     // inject and index are written with run at the same Update-DR, so they
     // are settled when the synchronized run rises.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             bist_inject       <= 1'b0;
             bist_inject_index <= 5'd0;
         end else if (start) begin
@@ -173,7 +185,7 @@ module phv_bist (
     // -------------------------------------------------------------------------
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             status_busy <= 1'b0;
             status_done <= 1'b0;
         end else if (start) begin
@@ -191,7 +203,7 @@ module phv_bist (
     // samples them in its own clock whenever it sees done set. A start clears
     // done alone, and the TAP masks the old result until done returns.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             status_fail <= 1'b0;
         end else if (finishing) begin
             status_fail <= |line_fail;

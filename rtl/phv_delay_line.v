@@ -25,6 +25,18 @@ module phv_delay_line #(
     output wire [3:0]   fail
 );
 
+    // -------------------------------------------------------------------------
+    // Local core reset
+    // -------------------------------------------------------------------------
+
+    // The core reset is registered once in every unit, so no reset net crosses
+    // the die in one cycle and all units leave reset at the same edge.
+    reg rst_local_n;
+
+    always @(posedge clk) begin
+        rst_local_n <= rst_n;
+    end
+
     // Write-bus control bits
     localparam VECTOR        = 0;
     localparam PROFILE       = 1;
@@ -47,7 +59,7 @@ module phv_delay_line #(
     reg [5:0]   bus_address_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             bus_control_q <= 8'd0;
         end else begin
             bus_control_q <= bus_in_control;
@@ -78,7 +90,7 @@ module phv_delay_line #(
     reg [5:0] distance_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             distance_q <= RESET_DISTANCE;
         end else if (bus_control_q[CLEAR]) begin
             distance_q <= LINE_INDEX - offset;
@@ -91,7 +103,7 @@ module phv_delay_line #(
     reg [5:0] read_pointer_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             write_pointer_q <= 6'd0;
             read_pointer_q  <= 6'd0;
         end else begin
@@ -118,7 +130,7 @@ module phv_delay_line #(
     wire [63:0] flag_keep   = ~flag_select & {64{~bus_control_q[CLEAR]}};
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             valid_flag_q  <= 64'd0;
             config_flag_q <= 64'd0;
         end else begin
@@ -132,7 +144,7 @@ module phv_delay_line #(
     reg read_config_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             read_valid_q  <= 1'b0;
             read_config_q <= 1'b0;
         end else begin
@@ -157,7 +169,7 @@ module phv_delay_line #(
     reg [3:0] inject_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             inject_q <= 4'd0;
         end else begin
             inject_q[0] <= bist_inject & (bist_inject_index == {LINE_INDEX[2:0], 2'd0});
@@ -219,7 +231,7 @@ module phv_delay_line #(
     reg [3:0] fail_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             compare_q <= 1'b0;
         end else begin
             compare_q <= bist & bus_control_q[OP_READ];
@@ -234,7 +246,7 @@ module phv_delay_line #(
     wire [3:0]   mismatch   = {|difference[255:192], |difference[191:128], |difference[127:64], |difference[63:0]};
 
     always @(posedge clk) begin
-        if (!rst_n || bus_control_q[COMPARE_CLEAR]) begin
+        if (!rst_local_n || bus_control_q[COMPARE_CLEAR]) begin
             fail_q <= 4'd0;
         end else begin
             fail_q <= fail_q | (mismatch & {4{compare_q}});

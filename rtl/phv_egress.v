@@ -20,6 +20,18 @@ module phv_egress (
 );
 
     // -------------------------------------------------------------------------
+    // Local core reset
+    // -------------------------------------------------------------------------
+
+    // The core reset is registered once in every unit, so no reset net crosses
+    // the die in one cycle and all units leave reset at the same edge.
+    reg rst_local_n;
+
+    always @(posedge clk) begin
+        rst_local_n <= rst_n;
+    end
+
+    // -------------------------------------------------------------------------
     // Copy of line 7 (edges T+4+offset[7] to T+11+offset[7])
     // -------------------------------------------------------------------------
 
@@ -32,7 +44,7 @@ module phv_egress (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             copy_vector_q <= 8'd0;
             copy_pass_q   <= 8'd0;
         end else begin
@@ -49,7 +61,7 @@ module phv_egress (
     reg bist_active_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             bist_active_q <= 1'b0;
         end else begin
             bist_active_q <= bist_active;
@@ -82,7 +94,7 @@ module phv_egress (
     reg [255:0] egress_data_q;
 
     always @(posedge clk) begin
-        if (!rst_n || !(send_vector || send_pass)) begin
+        if (!rst_local_n || !(send_vector || send_pass)) begin
             egress_valid_q  <= 1'b0;
             egress_config_q <= 1'b0;
             egress_data_q   <= 256'd0;

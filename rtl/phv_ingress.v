@@ -17,18 +17,30 @@ module phv_ingress (
     output wire [7:1]   type_mask,
     output wire [1:0]   type_code,
 
-    input  wire         bist_active,
-    input  wire         bist_flag_clear,
-    input  wire         bist_compare_clear,
-    input  wire         bist_op_write,
-    input  wire         bist_op_read,
-    input  wire [5:0]   bist_op_address,
-    input  wire         bist_op_data,
+    input  wire         bist_active_in,
+    input  wire         bist_flag_clear_in,
+    input  wire         bist_compare_clear_in,
+    input  wire         bist_op_write_in,
+    input  wire         bist_op_read_in,
+    input  wire [5:0]   bist_op_address_in,
+    input  wire         bist_op_data_in,
 
     output wire [255:0] bus_data,
     output wire [7:0]   bus_control,
     output wire [5:0]   bus_address
 );
+
+    // -------------------------------------------------------------------------
+    // Local core reset
+    // -------------------------------------------------------------------------
+
+    // The core reset is registered once in every unit, so no reset net crosses
+    // the die in one cycle and all units leave reset at the same edge.
+    reg rst_local_n;
+
+    always @(posedge clk) begin
+        rst_local_n <= rst_n;
+    end
 
     // Write-bus control bits
     localparam VECTOR        = 0;
@@ -52,7 +64,7 @@ module phv_ingress (
     reg [255:0] data_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             valid_q  <= 1'b0;
             config_q <= 1'b0;
         end else begin
@@ -63,6 +75,40 @@ module phv_ingress (
 
     always @(posedge clk) begin
         data_q <= ingress_data;
+    end
+
+    // -------------------------------------------------------------------------
+    // BIST control, local copy
+    // -------------------------------------------------------------------------
+
+    // The march operations and clears are registered with bist_active, so
+    // they stay aligned on the write bus.
+    reg       bist_active;
+    reg       bist_flag_clear;
+    reg       bist_compare_clear;
+    reg       bist_op_write;
+    reg       bist_op_read;
+    reg [5:0] bist_op_address;
+    reg       bist_op_data;
+
+    always @(posedge clk) begin
+        if (!rst_local_n) begin
+            bist_active        <= 1'b0;
+            bist_flag_clear    <= 1'b0;
+            bist_compare_clear <= 1'b0;
+            bist_op_write      <= 1'b0;
+            bist_op_read       <= 1'b0;
+            bist_op_address    <= 6'd0;
+            bist_op_data       <= 1'b0;
+        end else begin
+            bist_active        <= bist_active_in;
+            bist_flag_clear    <= bist_flag_clear_in;
+            bist_compare_clear <= bist_compare_clear_in;
+            bist_op_write      <= bist_op_write_in;
+            bist_op_read       <= bist_op_read_in;
+            bist_op_address    <= bist_op_address_in;
+            bist_op_data       <= bist_op_data_in;
+        end
     end
 
     // -------------------------------------------------------------------------

@@ -16,6 +16,18 @@ module phv_scheduler (
     output wire [15:2]  dependency
 );
 
+    // -------------------------------------------------------------------------
+    // Local core reset
+    // -------------------------------------------------------------------------
+
+    // The core reset is registered once in every unit, so no reset net crosses
+    // the die in one cycle and all units leave reset at the same edge.
+    reg rst_local_n;
+
+    always @(posedge clk) begin
+        rst_local_n <= rst_n;
+    end
+
     localparam [1:0] CONCURRENT       = 2'd0;
     localparam [1:0] ACTION_DEPENDENT = 2'd1;
     localparam [1:0] MATCH_DEPENDENT  = 2'd2;
@@ -71,7 +83,7 @@ module phv_scheduler (
     wire window_end = window_active_q & (window_count_q == window_limit_q);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             window_active_q <= 1'b0;
             window_count_q  <= 7'd0;
             window_clear_q  <= 1'b0;
@@ -102,7 +114,7 @@ module phv_scheduler (
     integer    n;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             offset_q <= RESET_OFFSETS;
         end else begin
             offset_q[11:6] <= delta(type_q[3:2]);
@@ -115,7 +127,7 @@ module phv_scheduler (
     // offset[7] settles within eight cycles of a type change, long before the
     // shortest window ends, so the limit is taken from it at the end
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
             window_limit_q <= RESET_LIMIT;
         end else begin
             window_limit_q <= 7'd16 + {1'b0, offset_q[47:42]};

@@ -149,27 +149,27 @@ module phv_top (
     wire [7:0]   bus_control_7;
     wire [5:0]   bus_address_7;
     phv_ingress u_ingress (
-        .clk                (clk_top),
-        .rst_n              (rst_core_n),
-        .block_id           (block_id),
-        .ingress_valid      (ingress_valid),
-        .ingress_config     (ingress_config),
-        .ingress_data       (ingress_data),
-        .window_active      (window_active),
-        .window_clear       (window_clear),
-        .type_write         (type_write),
-        .type_mask          (type_mask),
-        .type_code          (type_code),
-        .bist_active        (bist_active),
-        .bist_flag_clear    (bist_flag_clear),
-        .bist_compare_clear (bist_compare_clear),
-        .bist_op_write      (bist_op_write),
-        .bist_op_read       (bist_op_read),
-        .bist_op_address    (bist_op_address),
-        .bist_op_data       (bist_op_data),
-        .bus_data           (bus_data_0),
-        .bus_control        (bus_control_0),
-        .bus_address        (bus_address_0)
+        .clk                   (clk_top),
+        .rst_n                 (rst_core_n),
+        .block_id              (block_id),
+        .ingress_valid         (ingress_valid),
+        .ingress_config        (ingress_config),
+        .ingress_data          (ingress_data),
+        .window_active         (window_active),
+        .window_clear          (window_clear),
+        .type_write            (type_write),
+        .type_mask             (type_mask),
+        .type_code             (type_code),
+        .bist_active_in        (bist_active),
+        .bist_flag_clear_in    (bist_flag_clear),
+        .bist_compare_clear_in (bist_compare_clear),
+        .bist_op_write_in      (bist_op_write),
+        .bist_op_read_in       (bist_op_read),
+        .bist_op_address_in    (bist_op_address),
+        .bist_op_data_in       (bist_op_data),
+        .bus_data              (bus_data_0),
+        .bus_control           (bus_control_0),
+        .bus_address           (bus_address_0)
     );
 
     phv_scheduler u_scheduler (
@@ -380,9 +380,8 @@ module phv_top (
     // Tile resets
     // -------------------------------------------------------------------------
 
-    // Each pair of tiles takes its reset from a register in its own clock.
-    // The core reset is also applied directly, so the tiles enter reset at
-    // the same edge as the top.
+    // Each pair of tiles takes its reset from a register in its own clock, so
+    // the tiles enter and leave reset at the same edges as the top's units.
     reg pair_release_q0;
     reg pair_release_q1;
     reg pair_release_q2;
@@ -404,7 +403,7 @@ module phv_top (
         pair_release_q3 <= rst_core_n & ~bist_active;
     end
 
-    wire [3:0] pair_rst_n = {pair_release_q3, pair_release_q2, pair_release_q1, pair_release_q0} & {4{rst_core_n}};
+    wire [3:0] pair_rst_n = {pair_release_q3, pair_release_q2, pair_release_q1, pair_release_q0};
 
     // -------------------------------------------------------------------------
     // Stage tiles
