@@ -52,8 +52,8 @@ Start                              End                                Slack
 The synchronized core reset and ``bist_active`` reach flops across the
 1.09 mm die in one cycle. The fix is a register stage of each in every
 region, which moves the first accepted transfer after a reset by one
-edge and so changes the specification, the model and the bench; it is
-open. The ``shift_phase`` pins sit under the ingress column, away from
+edge and so changes the specification, the model and the bench. R07
+makes that change. The ``shift_phase`` pins sit under the ingress column, away from
 the divider at the clock pins, and are to move beside them.
 Timing-driven global placement of the top stops with
 ``[CRITICAL RSZ-2008]`` at its first reweighting, so the top still
