@@ -40,8 +40,9 @@ Port                             Dir   Width   Clock        Function
 ``tdo``                          out   1       tck falling  TAP data out
 ================================ ===== ======= ============ ===========================================
 
-Key and action ports of stage k go to and come from the match unit of
-stage k. The action result for a key driven during cycle K must be
+``block_id`` is registered in the ingress, so it must be stable from
+before the core reset ends. Key and action ports of stage k go to and
+come from the match unit of stage k. The action result for a key driven during cycle K must be
 driven during cycle K + 3 and is sampled at edge K + 4. Scan chain
 4k + c, for c from 0 to 3, is clocked by the shift clock of tile k's
 pair; chains 32 to 35 use phase 0.

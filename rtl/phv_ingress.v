@@ -115,8 +115,16 @@ module phv_ingress (
     // Configuration decoder
     // -------------------------------------------------------------------------
 
+    // block_id is tied at integration. Registering it keeps the pin's
+    // input budget out of the decoder's path to the scheduler.
+    reg [2:0] block_id_q;
+
+    always @(posedge clk) begin
+        block_id_q <= block_id;
+    end
+
     wire [7:0] command   = data_q[7:0];
-    wire       own_block = (data_q[10:8] == block_id);
+    wire       own_block = (data_q[10:8] == block_id_q);
     wire       closed    = window_active | bist_active;
 
     wire is_vector  = valid_q & ~config_q;
