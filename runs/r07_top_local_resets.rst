@@ -40,6 +40,6 @@ ingress decoder and ``type_write`` into the scheduler under tiles 3 and
 4 in the same cycle (worst -250.1 ps into
 ``u_scheduler.window_count_q[4]``). ``block_id`` is tied at integration,
 so a registered copy inside ``u_ingress`` removes the path without a
-visible change; that is the next change. The last endpoint is
+visible change; R08 makes it. The last endpoint is
 ``pair_release_q3`` to ``u_stage7/rst_n`` at -9.5 ps, because the pair
 registers lie outside every region.

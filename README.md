@@ -24,11 +24,11 @@ estimates.
 |---|---|---|---|
 | Throughput | 1 vector per cycle | 1.000 | bench `+test=workload` |
 | Tile cells (planned, then corrected) | 25,000 planned; 50,000 ceiling | 24,296 after synthesis | R03 |
-| Top cells of its own | 18,000 planned; 36,000 ceiling | 21,557 after synthesis | R07 |
+| Top cells of its own | 18,000 planned; 36,000 ceiling | 21,560 after synthesis | R08 |
 | Tile setup WNS / TNS at SS, placed | within 5% of 943 ps (about -47 ps) | +33.4 ps / 0 ps | R06 |
-| Top setup WNS / TNS at SS, placed | 0 ps | -250.1 ps / -7,481 ps (open) | R07 |
+| Top setup WNS / TNS at SS, placed | 0 ps | -37.8 ps / -162.5 ps (open) | R08 |
 | Tile utilization over the L core | 52% after routing | 44.4% placed | R06 |
-| SLVT share of cells | at most 32% | tile 1.0%, top 3.2%, placed | R06, R07 |
+| SLVT share of cells | at most 32% | tile 1.0%, top 3.3%, placed | R06, R08 |
 | Scan chains | 36, within 10% | not stitched yet | open |
 | Hold buffers | under 8% of cell area | not measured (no tree) | open |
 | Static IR drop | 0.6% tile, 1.8% top | not measured | open |
@@ -43,10 +43,10 @@ of both levels, a nine-run self-checking testbench that passes at
 modes (`func`, `bist`, `shift`, `capture`), and the flow through
 placement of both levels with a floorplan computed from the data flow.
 
-Open: the top's placed setup timing (R07: the tied `block_id` input
-carries a control port's 30% budget through the ingress decoder into the
-scheduler in one cycle, and a registered copy in the ingress is the next
-change), scan chain stitching, clock trees,
+Open: the top's placed setup timing (R08: the configuration decoder
+drives the scheduler, about 450 um away, in one cycle; the scheduler's
+region is to move to the west end of the south strip), scan chain
+stitching, clock trees,
 routing, GDS, views, IR analysis, the full sign-off in all four modes,
 and the own scripts that need a routed netlist. The pending list is
 `signoff/pending`.
@@ -105,5 +105,5 @@ are in `doc/interface.rst`, the integration notes in
 `doc/integration.rst`, and the design review in `doc/design_review.rst`.
 
 The tile's figures come from the sources of commit edfc38f, whose tile
-RTL is unchanged since, and the top's from commit 0cfdee7, on which
-`make ci` passed (9 passed, 0 failed).
+RTL is unchanged since, and the top's from commit 8015275, on which
+`make ci` passed (9 passed, 0 failed) in 24 minutes.
