@@ -8,13 +8,14 @@ SHELL       := /bin/bash
 .SUFFIXES:
 
 NUM_THREADS ?= 4
+PYTHON_EXE  ?= python3
 FLOW_HOME   ?= /opt/orfs/flow
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
-export NUM_THREADS FLOW_HOME
+export NUM_THREADS FLOW_HOME PYTHON_EXE
 
 LEVELS := phv_stage phv_top
-STAGES := synth floorplan pdn place
+STAGES := synth floorplan pdn place cts route final gds
 
 .PHONY: all clean abstract check run FORCE $(STAGES)
 
@@ -65,7 +66,7 @@ SETTINGS := flow/platform.mk flow/$(LEVEL).mk
 include $(SETTINGS)
 FLOW_VARIABLES := $(sort $(shell sed -n 's/^\([A-Za-z][A-Za-z0-9_]*\) *[:?+]*=.*/\1/p' $(SETTINGS)))
 
-STAGE_PREFIXES   := SYNTH FLOORPLAN PDN PLACE ABSTRACT CTS ROUTE FINAL
+STAGE_PREFIXES   := SYNTH FLOORPLAN PDN PLACE ABSTRACT CTS ROUTE FINAL GDS
 COMMON_VARIABLES := $(filter-out $(addsuffix _%,$(STAGE_PREFIXES)) SDC SDC_FILES,$(FLOW_VARIABLES))
 
 BUILD_DIR := build/$(LEVEL)
@@ -176,7 +177,7 @@ pdn: $(BUILD_DIR)/pdn.odb
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_INPUTS := $(BUILD_DIR)/pdn.odb $(OPENROAD_COMMON) flow/place.tcl $(PLACE_REGIONS) $(SDC) $(SDC_FILES)
+PLACE_INPUTS := $(BUILD_DIR)/pdn.odb $(OPENROAD_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PLACE_REGIONS) $(SDC) $(SDC_FILES)
 
 $(BUILD_DIR)/place.manifest: FORCE $(BUILD_DIR)/pdn.odb | $(SDC)
 	$(call manifest,PLACE,$(PLACE_INPUTS))
@@ -185,6 +186,76 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.manifest | $(KIT_FILES)
 	$(call openroad_run,flow/place.tcl,place)
 
 place: $(BUILD_DIR)/place.odb
+
+# ------------------------------------------------------------------------------
+# Clock trees and repair
+# ------------------------------------------------------------------------------
+
+CTS_INPUTS := $(BUILD_DIR)/place.odb $(OPENROAD_COMMON) flow/cts.tcl $(CTS_PRE_SCRIPT) $(CTS_POST_SCRIPT) $(SDC) $(SDC_FILES)
+
+$(BUILD_DIR)/cts.manifest: FORCE $(BUILD_DIR)/place.odb
+	$(call manifest,CTS,$(CTS_INPUTS))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.manifest | $(KIT_FILES)
+	$(call openroad_run,flow/cts.tcl,cts)
+
+cts: $(BUILD_DIR)/cts.odb
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE_INPUTS := $(BUILD_DIR)/cts.odb $(OPENROAD_COMMON) flow/route.tcl $(SDC) $(SDC_FILES)
+
+$(BUILD_DIR)/route.manifest: FORCE $(BUILD_DIR)/cts.odb
+	$(call manifest,ROUTE,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.manifest | $(KIT_FILES)
+	$(call openroad_run,flow/route.tcl,route)
+
+route: $(BUILD_DIR)/route.odb
+
+# ------------------------------------------------------------------------------
+# Fill, final database, netlist and DEF
+# ------------------------------------------------------------------------------
+
+FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_SOURCE).odb $(OPENROAD_COMMON) flow/final.tcl $(SDC) $(SDC_FILES)
+
+$(BUILD_DIR)/final.manifest: FORCE $(BUILD_DIR)/$(FINAL_SOURCE).odb
+	$(call manifest,FINAL,$(FINAL_INPUTS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.manifest | $(KIT_FILES)
+	$(call openroad_run,flow/final.tcl,final)
+
+final: $(BUILD_DIR)/final.odb
+
+# ------------------------------------------------------------------------------
+# GDS: the DEF streamed with the cells' layouts by the flow's KLayout script
+# ------------------------------------------------------------------------------
+
+GDS_CELLS  := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_INPUTS := $(BUILD_DIR)/final.odb $(GDS_CELLS) $(GDS_MACRO_FILES)
+
+$(BUILD_DIR)/gds.manifest: FORCE $(BUILD_DIR)/final.odb $(GDS_MACRO_FILES)
+	$(call manifest,GDS,$(GDS_INPUTS))
+
+# KLayout also reads every LEF beside the DEF, so the DEF is streamed from a
+# folder of its own
+GDS_DIR := $(BUILD_DIR)/gds
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.manifest
+	mkdir -p $(GDS_DIR)
+	cp $(BUILD_DIR)/final.def $(GDS_DIR)/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(GDS_DIR)/klayout.lyt \
+	    --lef-files $(TECH_LEF) $(SC_LEFS) $(GDS_MACRO_LEFS) --reference-dir $(GDS_DIR)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	    -rd in_def=$(GDS_DIR)/final.def -rd in_files="$(GDS_CELLS) $(GDS_MACRO_FILES)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(GDS_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
+	! grep -q '^\[ERROR\]' $(LOG_DIR)/gds.log
+
+gds: $(BUILD_DIR)/final.gds
 
 # ------------------------------------------------------------------------------
 # Abstract views of the tile for the top
@@ -206,8 +277,8 @@ abstract: $(BUILD_DIR)/$(LEVEL).lef
 # The top reads the tile's views, which a make of the tile level keeps current.
 # That make must not see this level's settings in its environment.
 ifneq ($(FLOORPLAN_TILE_LEF),)
-$(FLOORPLAN_TILE_LEF) $(FLOORPLAN_TILE_LIBS) $(FLOORPLAN_TILE_NOTCH) &: FORCE
-	env $(addprefix -u ,$(FLOW_VARIABLES)) $(MAKE) LEVEL=phv_stage abstract
+$(FLOORPLAN_TILE_LEF) $(FLOORPLAN_TILE_LIBS) $(FLOORPLAN_TILE_NOTCH) $(FLOORPLAN_TILE_GDS) &: FORCE
+	env $(addprefix -u ,$(FLOW_VARIABLES)) $(MAKE) LEVEL=phv_stage abstract gds
 endif
 
 # ------------------------------------------------------------------------------

@@ -428,7 +428,10 @@ chains 32 to 35 in the top. A chain never leaves its level or its clock.
 The tile chains run from top ``scan_in`` pins to top ``scan_out`` pins
 with no top flop between, so no shift data pass between clocks 2.5 ns
 apart. The TAP flops, the reset synchronizer and the divider stay out of
-the chains, because they must keep working while the chains shift. Clock
+the chains, because they must keep working while the chains shift. The
+four tile-pair reset registers stay out as well: each is the only top
+flop on its pair clock, so it could join no top chain without leaving
+its clock, and the test-mode reset bypass sets it from ``rst_n``. Clock
 gates take ``test_mode`` on their test enable. Scan ports stand in the
 RTL of both levels and are tied off until the chains are inserted.
 

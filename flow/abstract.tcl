@@ -10,9 +10,21 @@ set first_corner [lindex $::env(ABSTRACT_CORNERS) 0]
 set ::env(CORNERS) $corner
 
 load_stage $::env(ABSTRACT_SOURCE)
+
+# From the routed tile: propagated clocks, budgets against the built tree and
+# the extracted parasitics that the final stage wrote
+set routed [expr {$::env(ABSTRACT_SOURCE) eq "final"}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_constraints $::env(ABSTRACT_SDC)
 set_parasitics
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $build/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 

@@ -373,14 +373,84 @@ proc place_along {pins layer side position start end} {
     set index 0
     foreach pin $pins {
         set along [expr {$start + ($index + 0.5) * $step}]
+        set along [on_track $layer $side $along]
         if {$side eq "vertical"} {
             set location [list $position $along]
         } else {
             set location [list $along $position]
         }
         place_pin -pin_name $pin -layer $layer -location $location -placed_status
+        place_pin -pin_name $pin -layer $layer -location [inside_die $pin $side $location] -placed_status
         incr index
     }
+}
+
+# place_pin keeps the location it is given, and the detailed router cannot
+# reach some pins off the layer's tracks, so each pin is centred on a track
+proc on_track {layer_name side along} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    foreach grid [$block getTrackGrids] {
+        if {[$grid getTechLayer] ne $layer} {
+            continue
+        }
+        if {$side eq "vertical"} {
+            lassign [$grid getGridPatternY 0] origin count step
+        } else {
+            lassign [$grid getGridPatternX 0] origin count step
+        }
+        set track [expr {round(($along * $units - $origin) / double($step))}]
+        return [expr {double($origin + $track * $step) / $units}]
+    }
+    utl::error FLW 21 "No tracks on $layer_name."
+}
+
+# place_pin centres a pin on the edge, half outside the die, where the router
+# cannot reach it. The pin moves inward by half its length.
+proc inside_die {pin side location} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set box   [lindex [[lindex [[$block findBTerm $pin] getBPins] 0] getBoxes] 0]
+    lassign $location x y
+    if {$side eq "vertical"} {
+        set half [expr {([$box xMax] - [$box xMin]) / 2.0 / $units}]
+        if {[inside_outline [expr {$x + $half}] $y]} {
+            return [list [expr {$x + $half}] $y]
+        }
+        return [list [expr {$x - $half}] $y]
+    }
+    set half [expr {([$box yMax] - [$box yMin]) / 2.0 / $units}]
+    if {[inside_outline $x [expr {$y + $half}]]} {
+        return [list $x [expr {$y + $half}]]
+    }
+    return [list $x [expr {$y - $half}]]
+}
+
+# Point in the die outline, by crossings of a ray to the east
+proc inside_outline {x y} {
+    set block  [ord::get_db_block]
+    set units  [$block getDbUnitsPerMicron]
+    set points [[$block getDieAreaPolygon] getPoints]
+    set count  [$points size]
+    set px [expr {$x * $units}]
+    set py [expr {$y * $units}]
+    set inside 0
+    for {set index 0} {$index < $count} {incr index} {
+        set a [$points get $index]
+        set b [$points get [expr {($index + 1) % $count}]]
+        set ax [$a getX]
+        set ay [$a getY]
+        set bx [$b getX]
+        set by [$b getY]
+        if {($ay > $py) != ($by > $py)} {
+            set cross [expr {$ax + double($py - $ay) * ($bx - $ax) / ($by - $ay)}]
+            if {$px < $cross} {
+                set inside [expr {!$inside}]
+            }
+        }
+    }
+    return $inside
 }
 
 proc core_area_um2 {} {
@@ -392,4 +462,50 @@ proc core_area_um2 {} {
         set area [expr {$area + double([$box dx]) * [$box dy] / $units / $units}]
     }
     return $area
+}
+
+# ------------------------------------------------------------------------------
+# Stage summary
+# ------------------------------------------------------------------------------
+
+# Cells, area, flavours and slack at each corner, after the caller has set the
+# parasitics
+proc write_summary {file} {
+    set units     [[ord::get_db_block] getDbUnitsPerMicron]
+    set cell_area 0.0
+    set cells     0
+    set flavours  [dict create L 0 R 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        incr cells
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+            dict incr flavours $flavour
+        }
+    }
+    set handle [open $file w]
+    puts $handle [format "%-24s %10d" cells $cells]
+    puts $handle [format "%-24s %10.1f um2" "cell area" $cell_area]
+    puts $handle [format "%-24s %10.1f um2" "core area" [core_area_um2]]
+    puts $handle [format "%-24s %10.1f %%" utilization [expr {100.0 * $cell_area / [core_area_um2]}]]
+    foreach flavour {L R SL} {
+        puts $handle [format "%-24s %10.1f %%" "$flavour cells" [expr {100.0 * [dict get $flavours $flavour] / $cells}]]
+    }
+    foreach corner $::env(CORNERS) {
+        puts $handle [format "%-24s %10.1f ps" "setup WNS $corner" [sta::worst_slack -corner $corner -max]]
+        puts $handle [format "%-24s %10.1f ps" "hold WNS $corner" [sta::worst_slack -corner $corner -min]]
+    }
+    puts $handle [format "%-24s %10.1f ps" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $handle [format "%-24s %10.1f ps" "hold TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    close $handle
+}
+
+# Constraints of a stage after the tree: budgets follow the built tree
+proc read_constraints_built {} {
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
 }

@@ -6,8 +6,11 @@ DESIGN         = phv_stage
 SDC            = constraints/phv_stage/flow.sdc
 SDC_FILES      = $(wildcard constraints/phv_stage/*)
 
-# Scan chains are stitched after global placement
-SCAN_STITCHED  = 0
+# Scan chains, stitched by location after global placement (flow/scan_stitch.tcl)
+SCAN_STITCHED     = 0
+PLACE_SCAN_CHAINS = 4
+PLACE_SCAN_FIRST  = 0
+PLACE_SCAN_BAND   = 10.0
 
 # Signal routing, M1 for cell pins only
 ROUTING_LAYERS = M2-M6
@@ -55,9 +58,43 @@ PLACE_ROUTABILITY    = 1
 PLACE_PADDING        = 1
 
 # ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+CTS_CLOCK_LAYERS        = M4-M6
+CTS_WIRE_LAYER          = M5
+CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
+CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_PRE_SCRIPT          =
+CTS_POST_SCRIPT         =
+CTS_SETUP_MARGIN        = 10
+CTS_HOLD_MARGIN         = 5
+CTS_HOLD_BUFFER_PERCENT = 30
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE_ADJUSTMENTS  = M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20
+ROUTE_SETUP_MARGIN = 5
+ROUTE_HOLD_MARGIN  = 5
+ROUTE_ITERATIONS   = 64
+
+# ------------------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------------------
+
+FINAL_SOURCE     = route
+FINAL_FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
+FINAL_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+GDS_MACRO_LEFS   =
+GDS_MACRO_FILES  =
+GDS_ALLOW_EMPTY  =
+
+# ------------------------------------------------------------------------------
 # Abstract views
 # ------------------------------------------------------------------------------
 
-ABSTRACT_SOURCE  = place
+ABSTRACT_SOURCE  = final
 ABSTRACT_CORNERS = slow fast typ
 ABSTRACT_SDC     = constraints/phv_stage/views.sdc

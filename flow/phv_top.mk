@@ -6,8 +6,11 @@ DESIGN         = phv_top
 SDC            = constraints/phv_top/flow.sdc
 SDC_FILES      = $(wildcard constraints/phv_top/*)
 
-# Scan chains are stitched after global placement
-SCAN_STITCHED  = 0
+# Scan chains, stitched by location after global placement (flow/scan_stitch.tcl)
+SCAN_STITCHED     = 0
+PLACE_SCAN_CHAINS = 4
+PLACE_SCAN_FIRST  = 32
+PLACE_SCAN_BAND   = 20.0
 
 # Signal routing, M1 for cell pins only
 ROUTING_LAYERS = M2-M7
@@ -32,11 +35,12 @@ SYNTH_CLOCK_MUX    = AO22x2_ASAP7_75t_$(VT_PRIMARY)
 # ------------------------------------------------------------------------------
 
 FLOORPLAN_SCRIPT         = flow/floorplan_top.tcl
-FLOORPLAN_SCAN_EXCLUDE   = u_tap.* u_clocks.u_reset_sync.* u_clocks.phase_q*
+FLOORPLAN_SCAN_EXCLUDE   = u_tap.* u_clocks.u_reset_sync.* u_clocks.phase_q* pair_release_q*
 FLOORPLAN_TILE           = phv_stage
 FLOORPLAN_TILE_LEF       = build/phv_stage/phv_stage.lef
 FLOORPLAN_TILE_LIBS      = build/phv_stage/phv_stage_slow.lib build/phv_stage/phv_stage_fast.lib build/phv_stage/phv_stage_typ.lib
 FLOORPLAN_TILE_NOTCH     = build/phv_stage/phv_stage_notch.tcl
+FLOORPLAN_TILE_GDS       = build/phv_stage/final.gds
 FLOORPLAN_MACRO_FILES    = $(FLOORPLAN_TILE_LEF) $(FLOORPLAN_TILE_LIBS) $(FLOORPLAN_TILE_NOTCH)
 FLOORPLAN_CHANNEL        = 8.0
 FLOORPLAN_INGRESS_WIDTH  = 30.0
@@ -60,8 +64,46 @@ PDN_MESH_PITCH     = 25.0
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_DENSITY        = 0.60
-PLACE_TIMING_DRIVEN  = 0
-PLACE_ROUTABILITY    = 0
-PLACE_PADDING        = 1
-PLACE_REGIONS        = flow/regions_top.tcl
+PLACE_DENSITY         = 0.60
+PLACE_TIMING_DRIVEN   = 0
+PLACE_ROUTABILITY     = 0
+PLACE_PADDING         = 1
+PLACE_REGIONS         = flow/regions_top.tcl
+PLACE_SKIP_CONGESTION = 1
+
+# ------------------------------------------------------------------------------
+# Clock trees and repair
+# ------------------------------------------------------------------------------
+
+CTS_CLOCK_LAYERS        = M4-M7
+CTS_WIRE_LAYER          = M5
+CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
+CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_PRE_SCRIPT          = flow/cts_top_pre.tcl
+CTS_POST_SCRIPT         = flow/cts_top_post.tcl
+CTS_SRAM_LEAD           = 60
+CTS_SRAM_BUFFER         = BUFx8_ASAP7_75t_L
+CTS_SRAM_BUFFER_DELAY   = 20
+CTS_SETUP_MARGIN        = 10
+CTS_HOLD_MARGIN         = 5
+CTS_HOLD_BUFFER_PERCENT = 30
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE_ADJUSTMENTS  = M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20
+ROUTE_SETUP_MARGIN = 5
+ROUTE_HOLD_MARGIN  = 5
+ROUTE_ITERATIONS   = 64
+
+# ------------------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------------------
+
+FINAL_SOURCE     = route
+FINAL_FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
+FINAL_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+GDS_MACRO_LEFS   = $(SRAM_LEF) $(FLOORPLAN_TILE_LEF)
+GDS_MACRO_FILES  = $(FLOORPLAN_TILE_GDS)
+GDS_ALLOW_EMPTY  = fakeregfile.*

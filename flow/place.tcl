@@ -8,7 +8,6 @@ load_stage pdn
 read_constraints $::env(SDC)
 set_parasitics
 set_routing_layers -signal $::env(ROUTING_LAYERS)
-check_constraints
 
 # ------------------------------------------------------------------------------
 # Global placement
@@ -39,6 +38,16 @@ if {$::env(PLACE_ROUTABILITY)} {
 global_placement {*}$modes -density $::env(PLACE_DENSITY) -overflow 0.1
 
 $sram_master setType $sram_type
+
+# ------------------------------------------------------------------------------
+# Scan chains, stitched by location, then the constraints checked in full
+# ------------------------------------------------------------------------------
+
+if {$::env(PLACE_SCAN_CHAINS) > 0} {
+    source flow/scan_stitch.tcl
+}
+set ::env(SCAN_STITCHED) 1
+check_constraints
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -105,7 +114,10 @@ close $handle
 
 save_image -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} -width 1600 $reports/place.png
 
-# The congestion estimate comes from a global route that is not kept
-utl::teeFileBegin $reports/place_congestion.txt
-global_route -allow_congestion -verbose
-utl::teeFileEnd
+# The congestion estimate comes from a global route that is not kept. The
+# top skips it, since its routing stage starts with the same global route.
+if {![info exists ::env(PLACE_SKIP_CONGESTION)]} {
+    utl::teeFileBegin $reports/place_congestion.txt
+    global_route -allow_congestion -verbose
+    utl::teeFileEnd
+}

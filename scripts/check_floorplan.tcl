@@ -22,7 +22,7 @@ set tile_cell         phv_stage
 set sram_gap          5.0
 set channel_range     {8.0 12.0}
 set srams_per_tile    4
-set scan_exclusions   {u_tap.* u_clocks.u_reset_sync.* u_clocks.phase_q*}
+set scan_exclusions   {u_tap.* u_clocks.u_reset_sync.* u_clocks.phase_q* pair_release_q*}
 
 # ------------------------------------------------------------------------------
 # Bookkeeping

@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : clock trees, then setup and hold repair on the propagated clocks
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_stage place
+read_constraints $::env(SDC)
+set_parasitics
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CTS_CLOCK_LAYERS)
+
+# The platform estimates clock wires at 51 ohm/um; the trees route on the
+# middle layers, whose resistance is about 19
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Level hook before the trees (the top takes its SRAM clock pins off here)
+if {$::env(CTS_PRE_SCRIPT) ne ""} {
+    source $::env(CTS_PRE_SCRIPT)
+}
+
+# Levels balanced across the clock gates
+clock_tree_synthesis \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable \
+    -balance_levels \
+    -apply_ndr none
+
+# Level hook after the trees (the top hangs its SRAMs on an early branch here)
+if {$::env(CTS_POST_SCRIPT) ne ""} {
+    source $::env(CTS_POST_SCRIPT)
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets follow the tree: the SDC is read again with the tree built
+# ------------------------------------------------------------------------------
+
+read_constraints_built
+
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew_before_repair.txt
+
+# ------------------------------------------------------------------------------
+# Repair: setup first, then hold with its margin
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+if {[info commands check_macros] ne ""} {
+    check_macros
+}
+connect_supplies
+check_supplies
+
+save_stage cts
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.txt
+report_clock_min_period > $reports/cts_min_period.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/cts_hold_paths.txt
+
+write_summary $reports/cts.txt

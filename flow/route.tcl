@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------------------
+# route.tcl : global route, repair on its parasitics, detailed route
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_stage cts
+read_constraints_built
+set_parasitics
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CTS_CLOCK_LAYERS)
+
+# Routing resources held back for the detailed router, per layer
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+utl::teeFileBegin $reports/route_global.txt
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+utl::teeFileEnd
+
+# Repair on the global route's parasitics, the routes kept up to date
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+write_summary $reports/route_global_summary.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/route_global_paths.txt
+
+# The kit's technology LEF has no antenna rules, so there is nothing to repair
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $reports/route_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+
+check_placement -verbose
+save_stage route
+
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+    set handle [open $reports/route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+utl::info FLW 80 "Detailed route left $violations violations."

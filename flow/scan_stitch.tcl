@@ -1,0 +1,252 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl : scan chains stitched by location after global placement
+# ------------------------------------------------------------------------------
+#
+# The scan flops of one clock are ordered along the level in bands that run
+# across it (west to east, alternately up and down inside a band), and the
+# order is cut into SCAN_CHAINS chains of equal length, each from a scan_in
+# port to a scan_out port. The two stages of a synchronizer stay next to each
+# other, first stage then second, so the first stage drives nothing but the
+# second. ASAP7's scan flops drive QN only, so each flop inverts the data it
+# passes on; the chain description gives each chain's parity.
+#
+# Writes $reports/scan_chains.txt (the description for the tester) and
+# $build/scan_chains.tcl (chain order, read by the project's own checks).
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set units   [$block getDbUnitsPerMicron]
+set chains  $::env(PLACE_SCAN_CHAINS)
+set first   $::env(PLACE_SCAN_FIRST)
+set band_um $::env(PLACE_SCAN_BAND)
+
+# ------------------------------------------------------------------------------
+# Clock roots
+# ------------------------------------------------------------------------------
+
+# The root of a flop's clock: a port, or the output of a cell that is not a
+# buffer, inverter or clock gate (the top's clock multiplexers)
+proc clock_root {net {depth 0}} {
+    if {$depth > 20} {
+        utl::error FLW 70 "Clock net [$net getName] is traced through more than 20 cells."
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return "port [$bterm getName]"
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+            set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+            set next  [[$inst findITerm $input] getNet]
+            if {$next eq "NULL"} {
+                utl::error FLW 71 "Clock cell [$inst getName] has no input net."
+            }
+            return [clock_root $next [expr {$depth + 1}]]
+        }
+        return "cell [$inst getName]"
+    }
+    utl::error FLW 72 "Clock net [$net getName] has no driver."
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+# The placer's repair may have buffered scan_enable by now, so the flops are
+# found by their cell
+set flops [dict create]
+set roots [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        utl::error FLW 73 "Scan flop [$inst getName] has no clock."
+    }
+    set root [clock_root $clock]
+    dict incr roots $root
+    dict set flops [$inst getName] $inst
+}
+if {[dict size $roots] != 1} {
+    utl::error FLW 74 "Scan flops hang on [dict size $roots] clock roots ($roots); each chain must keep to one clock."
+}
+set clock_root_name [lindex [dict keys $roots] 0]
+
+# ------------------------------------------------------------------------------
+# Order by location
+# ------------------------------------------------------------------------------
+
+# Second stages of synchronizers follow their first stage
+set stages [dict create]
+dict for {name inst} $flops {
+    if {[regexp {^(.*\.)stage([12])(\$.*)?$} $name -> prefix stage]} {
+        dict set stages $prefix $stage $name
+    }
+}
+set follows [dict create]
+dict for {prefix pair} $stages {
+    if {[dict exists $pair 1] && [dict exists $pair 2]} {
+        dict set follows [dict get $pair 1] [dict get $pair 2]
+    }
+}
+set followers [dict values $follows]
+
+set band [expr {round($band_um * $units)}]
+set keys {}
+dict for {name inst} $flops {
+    if {$name in $followers} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $band}]
+    # Up in even bands, down in odd ones
+    set along [expr {$column % 2 == 0 ? $y : -$y}]
+    lappend keys [list $column $along $x $name]
+}
+set order {}
+foreach key [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keys]]] {
+    set name [lindex $key 3]
+    lappend order $name
+    if {[dict exists $follows $name]} {
+        lappend order [dict get $follows $name]
+    }
+}
+
+# Equal shares; a synchronizer pair is not split across two chains
+set total [llength $order]
+set cuts {0}
+for {set chain 1} {$chain < $chains} {incr chain} {
+    set cut [expr {round(double($total) * $chain / $chains)}]
+    if {[lindex $order $cut] in $followers} {
+        incr cut
+    }
+    lappend cuts $cut
+}
+lappend cuts $total
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+
+set buffer_master [$db findMaster [lindex $::env(BUFFER_CELL) 0]]
+
+# The net a flop's QN drives, made if the flop's output was unused
+proc scan_output_net {inst} {
+    set pin [$inst findITerm QN]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan_qn]
+        $pin connect $net
+    }
+    return $net
+}
+
+# A port's net, emptied of what the RTL tied to it
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 75 "Port $name not found."
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set description {}
+set removed_ties 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+    set index [expr {$first + $chain}]
+    set in_port  "scan_in\[$index\]"
+    set out_port "scan_out\[$index\]"
+
+    set previous [port_net $in_port]
+    foreach name $members {
+        set inst [dict get $flops $name]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $previous
+        set previous [scan_output_net $inst]
+    }
+
+    # The scan_out port leaves its tie and is driven by a buffer from the
+    # last flop, so that the port has a driver of its own
+    set out_bterm [[ord::get_db_block] findBTerm $out_port]
+    if {$out_bterm eq "NULL"} {
+        utl::error FLW 75 "Port $out_port not found."
+    }
+    set old [$out_bterm getNet]
+    if {$old ne "NULL"} {
+        $out_bterm disconnect
+        foreach iterm [$old getITerms] {
+            set tie [$iterm getInst]
+            if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+                odb::dbInst_destroy $tie
+                incr removed_ties
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    set out_net [odb::dbNet_create $block scan_out_net_$index]
+    $out_bterm connect $out_net
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buf_$index]
+    [$buffer findITerm [lindex $::env(BUFFER_CELL) 1]] connect $previous
+    [$buffer findITerm [lindex $::env(BUFFER_CELL) 2]] connect $out_net
+    set last [dict get $flops [lindex $members end]]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+
+    lappend description [list $index $in_port $out_port $members]
+}
+
+# ------------------------------------------------------------------------------
+# Description
+# ------------------------------------------------------------------------------
+
+set lengths [lmap entry $description {llength [lindex $entry 3]}]
+set longest  [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+
+set handle [open $reports/scan_chains.txt w]
+puts $handle "# Scan chains of $::env(DESIGN), written by flow/scan_stitch.tcl"
+puts $handle "# clock root: $clock_root_name; flops: $total; chains: $chains"
+puts $handle "# Each scan flop drives QN: a chain of odd length inverts."
+puts $handle [format "%-6s %-14s %-14s %7s %-9s %s" chain "scan in" "scan out" length parity "first ... last flop"]
+foreach entry $description {
+    lassign $entry index in_port out_port members
+    set parity [expr {[llength $members] % 2 ? "inverted" : "true"}]
+    puts $handle [format "%-6d %-14s %-14s %7d %-9s %s ... %s" $index $in_port $out_port [llength $members] $parity \
+        [lindex $members 0] [lindex $members end]]
+}
+puts $handle [format "spread: longest %d, shortest %d, %.1f%% of the longest" $longest $shortest \
+    [expr {100.0 * ($longest - $shortest) / $longest}]]
+close $handle
+
+set handle [open $build/scan_chains.tcl w]
+puts $handle "# Scan chain order of $::env(DESIGN), scan-in end first; generated by flow/scan_stitch.tcl"
+puts $handle [list set scan_clock_root $clock_root_name]
+foreach entry $description {
+    lassign $entry index in_port out_port members
+    puts $handle [list set scan_chain($index) [list $in_port $out_port $members]]
+}
+close $handle
+
+if {$longest - $shortest > 0.1 * $longest} {
+    utl::error FLW 76 "Chain lengths $lengths differ by more than 10%."
+}
+utl::info FLW 77 "Stitched $total scan flops into $chains chains of $shortest to $longest on $clock_root_name, $removed_ties ties removed."
