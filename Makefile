@@ -15,7 +15,7 @@ OPENROAD    ?= openroad
 export NUM_THREADS FLOW_HOME PYTHON_EXE
 
 LEVELS := phv_stage phv_top
-STAGES := synth floorplan pdn place cts route final gds
+STAGES := synth floorplan pdn place cts route eco final gds
 
 .PHONY: all clean abstract check run FORCE $(STAGES)
 
@@ -56,6 +56,12 @@ bench-profiles:
 ci:
 	bash scripts/ci.sh
 
+# ------------------------------------------------------------------------------
+# The project's own checks of the final netlists and layouts
+# ------------------------------------------------------------------------------
+
+include flow/checks_sim.mk flow/checks_layout.mk
+
 else
 
 # ------------------------------------------------------------------------------
@@ -66,7 +72,7 @@ SETTINGS := flow/platform.mk flow/$(LEVEL).mk
 include $(SETTINGS)
 FLOW_VARIABLES := $(sort $(shell sed -n 's/^\([A-Za-z][A-Za-z0-9_]*\) *[:?+]*=.*/\1/p' $(SETTINGS)))
 
-STAGE_PREFIXES   := SYNTH FLOORPLAN PDN PLACE ABSTRACT CTS ROUTE FINAL GDS
+STAGE_PREFIXES   := SYNTH FLOORPLAN PDN PLACE ABSTRACT CTS ROUTE ECO FINAL GDS
 COMMON_VARIABLES := $(filter-out $(addsuffix _%,$(STAGE_PREFIXES)) SDC SDC_FILES,$(FLOW_VARIABLES))
 
 BUILD_DIR := build/$(LEVEL)
@@ -191,7 +197,7 @@ place: $(BUILD_DIR)/place.odb
 # Clock trees and repair
 # ------------------------------------------------------------------------------
 
-CTS_INPUTS := $(BUILD_DIR)/place.odb $(OPENROAD_COMMON) flow/cts.tcl $(CTS_PRE_SCRIPT) $(CTS_POST_SCRIPT) $(SDC) $(SDC_FILES)
+CTS_INPUTS := $(BUILD_DIR)/place.odb $(OPENROAD_COMMON) flow/cts.tcl $(SDC) $(SDC_FILES)
 
 $(BUILD_DIR)/cts.manifest: FORCE $(BUILD_DIR)/place.odb
 	$(call manifest,CTS,$(CTS_INPUTS))
@@ -214,6 +220,20 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.manifest | $(KIT_FILES)
 	$(call openroad_run,flow/route.tcl,route)
 
 route: $(BUILD_DIR)/route.odb
+
+# ------------------------------------------------------------------------------
+# Timing repair on the routed database
+# ------------------------------------------------------------------------------
+
+ECO_INPUTS := $(BUILD_DIR)/route.odb $(OPENROAD_COMMON) flow/eco.tcl $(SDC) $(SDC_FILES)
+
+$(BUILD_DIR)/eco.manifest: FORCE $(BUILD_DIR)/route.odb
+	$(call manifest,ECO,$(ECO_INPUTS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.manifest | $(KIT_FILES)
+	$(call openroad_run,flow/eco.tcl,eco)
+
+eco: $(BUILD_DIR)/eco.odb
 
 # ------------------------------------------------------------------------------
 # Fill, final database, netlist and DEF

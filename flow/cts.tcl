@@ -13,23 +13,18 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CTS_CLOCK_LAYERS
 # middle layers, whose resistance is about 19
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# Level hook before the trees (the top takes its SRAM clock pins off here)
-if {$::env(CTS_PRE_SCRIPT) ne ""} {
-    source $::env(CTS_PRE_SCRIPT)
-}
-
 # Levels balanced across the clock gates
+set options {}
+if {[info exists ::env(CTS_ARGS)]} {
+    set options $::env(CTS_ARGS)
+}
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
     -balance_levels \
-    -apply_ndr none
-
-# Level hook after the trees (the top hangs its SRAMs on an early branch here)
-if {$::env(CTS_POST_SCRIPT) ne ""} {
-    source $::env(CTS_POST_SCRIPT)
-}
+    -apply_ndr none \
+    {*}$options
 
 # ------------------------------------------------------------------------------
 # Port budgets follow the tree: the SDC is read again with the tree built
@@ -51,7 +46,12 @@ report_clock_skew > $reports/cts_skew_before_repair.txt
 
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+# Hold repair that reaches its buffer limit (RSZ-0060) leaves the rest of
+# the misses for sign-off to list, and the flow goes on
+if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
+        -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 95 "Hold repair stopped: $message"
+}
 
 detailed_placement
 optimize_mirroring

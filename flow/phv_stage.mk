@@ -65,8 +65,6 @@ CTS_CLOCK_LAYERS        = M4-M6
 CTS_WIRE_LAYER          = M5
 CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
 CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-CTS_PRE_SCRIPT          =
-CTS_POST_SCRIPT         =
 CTS_SETUP_MARGIN        = 10
 CTS_HOLD_MARGIN         = 5
 CTS_HOLD_BUFFER_PERCENT = 30
@@ -81,10 +79,17 @@ ROUTE_HOLD_MARGIN  = 5
 ROUTE_ITERATIONS   = 64
 
 # ------------------------------------------------------------------------------
+# Timing repair on the routed database
+# ------------------------------------------------------------------------------
+
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN  = 5
+
+# ------------------------------------------------------------------------------
 # Final database and GDS
 # ------------------------------------------------------------------------------
 
-FINAL_SOURCE     = route
+FINAL_SOURCE     = eco
 FINAL_FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
 FINAL_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 GDS_MACRO_LEFS   =

@@ -75,18 +75,18 @@ PLACE_SKIP_CONGESTION = 1
 # Clock trees and repair
 # ------------------------------------------------------------------------------
 
+# The tree builder puts the SRAMs' clock pins on a macro tree of their own,
+# ahead of the registers' tree, which is the early branch that their input
+# hold needs
 CTS_CLOCK_LAYERS        = M4-M7
 CTS_WIRE_LAYER          = M5
 CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
 CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-CTS_PRE_SCRIPT          = flow/cts_top_pre.tcl
-CTS_POST_SCRIPT         = flow/cts_top_post.tcl
-CTS_SRAM_LEAD           = 60
-CTS_SRAM_BUFFER         = BUFx8_ASAP7_75t_L
-CTS_SRAM_BUFFER_DELAY   = 20
 CTS_SETUP_MARGIN        = 10
 CTS_HOLD_MARGIN         = 5
-CTS_HOLD_BUFFER_PERCENT = 30
+# The first trees leave over 6,000 hold misses at the tile pins, more than
+# repair can mend (R11): repair stops at 5% of the instances
+CTS_HOLD_BUFFER_PERCENT = 5
 
 # ------------------------------------------------------------------------------
 # Routing

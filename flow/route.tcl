@@ -27,7 +27,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+        -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 96 "Hold repair stopped: $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 

@@ -163,6 +163,39 @@ proc port_net {name} {
     return $net
 }
 
+# A net left without loads goes, with the tie cells and buffers that drove
+# it a constant, so that no dead driver keeps the port's name
+proc remove_constant_driver {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set removed 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        } elseif {[string match BUF* $master]} {
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            incr removed
+            if {$input ne "NULL"} {
+                incr removed [remove_constant_driver $input]
+            }
+        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+    return $removed
+}
+
 set description {}
 set removed_ties 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -191,16 +224,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set old [$out_bterm getNet]
     if {$old ne "NULL"} {
         $out_bterm disconnect
-        foreach iterm [$old getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-                odb::dbInst_destroy $tie
-                incr removed_ties
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        incr removed_ties [remove_constant_driver $old]
     }
     set out_net [odb::dbNet_create $block scan_out_net_$index]
     $out_bterm connect $out_net
@@ -249,4 +273,4 @@ close $handle
 if {$longest - $shortest > 0.1 * $longest} {
     utl::error FLW 76 "Chain lengths $lengths differ by more than 10%."
 }
-utl::info FLW 77 "Stitched $total scan flops into $chains chains of $shortest to $longest on $clock_root_name, $removed_ties ties removed."
+utl::info FLW 77 "Stitched $total scan flops into $chains chains of $shortest to $longest on $clock_root_name, $removed_ties constant drivers removed."

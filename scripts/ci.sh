@@ -35,7 +35,7 @@ step stage_function signoff run signoff/phv_stage.toml --only lock,design,bench 
 step bench_profiles make bench-profiles
 
 # Tile through placement, its floorplan targets and its constraints
-step stage_place    make LEVEL=phv_stage place abstract
+step stage_place    make LEVEL=phv_stage place
 step stage_targets  make LEVEL=phv_stage check
 step stage_early    signoff run signoff/phv_stage.toml --early build/phv_stage/place.odb --out "$out/stage_early"
 

@@ -8,9 +8,14 @@ set constraints [file dirname [info script]]
 source $constraints/clock_core.tcl
 source $constraints/clock_tap.tcl
 
-# test_mode and scan_enable stay free here. With the test enable of a clock
-# gate held at 1 the timer passes no clock edge through it, and hold repair
-# would never see the shift paths behind the gates.
+# test_mode is held at 0, so that the clock multiplexers pass only the
+# functional clock. Left free, it lets the timer see the divider's outputs
+# at the multiplexers as well, and the clock tree's repair then worked
+# against tile clock latencies of 2 ns that no mode has. The top's shift
+# clocks come from the divider and are defined in the shift and capture
+# constraints only. scan_enable stays free, so that hold repair sees the
+# scan paths.
+set_case_analysis 0 [get_ports test_mode]
 
 source $constraints/environment.tcl
 
