@@ -62,6 +62,22 @@ ci:
 
 include flow/checks_sim.mk flow/checks_layout.mk
 
+# ------------------------------------------------------------------------------
+# Both levels to GDS, then sign-off and the own checks, tile first
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# A failed level stops the run; a failed check is reported at the end
+signoff:
+	status=0; \
+	$(MAKE) LEVEL=phv_stage abstract gds; \
+	signoff run signoff/phv_stage.toml --record || status=1; \
+	$(MAKE) LEVEL=phv_top gds; \
+	signoff run signoff/phv_top.toml --record || status=1; \
+	$(MAKE) -k scan-shift reset-four-state layout-checks || status=1; \
+	exit $$status
+
 else
 
 # ------------------------------------------------------------------------------

@@ -16,7 +16,7 @@ CHECK_JOBS    ?= 4
 check_openroad = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -no_splash -threads 1 -exit
 check_sta      = FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -no_splash -threads 1 -exit
 
-.PHONY: layout-checks layout-figures clock-trees flat-timing bump-sources ir-shift layout-checks-selftest
+.PHONY: layout-checks layout-figures clock-trees flat-timing bump-sources signoff-bumps ir-shift layout-checks-selftest
 
 layout-checks: layout-figures clock-trees flat-timing ir-shift
 
@@ -70,6 +70,11 @@ flat-timing:
 bump-sources:
 	mkdir -p $(CHECKS_DIR)
 	ODB=build/phv_top/$(LAYOUT_STAGE).odb OUT=$(CHECKS_DIR)/phv_top_bumps.toml \
+	    $(check_openroad) scripts/bump_sources.tcl
+
+# The committed sign-off copy, from the top's power grid
+signoff-bumps:
+	ODB=build/phv_top/pdn.odb OUT=signoff/phv_top_bumps.toml \
 	    $(check_openroad) scripts/bump_sources.tcl
 
 ir-shift: $(addprefix ir-shift-,$(CHECK_LEVELS))

@@ -3,9 +3,17 @@
 # pictures.sh : scale the flow's layout pictures for runs/img
 # ------------------------------------------------------------------------------
 
+# Usage: scripts/pictures.sh [stage], default place; a level without that
+# stage's picture is skipped with a note
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+stage="${1:-place}"
 for level in phv_stage phv_top; do
-    convert "build/$level/reports/place.png" -resize 480x -colors 32 "runs/img/${level}_place.png"
+    picture="build/$level/reports/$stage.png"
+    if [ ! -f "$picture" ]; then
+        echo "no $picture"
+        continue
+    fi
+    convert "$picture" -resize 480x -colors 32 "runs/img/${level}_$stage.png"
 done

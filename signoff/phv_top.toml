@@ -2,7 +2,7 @@
 # phv_top.toml : sign-off configuration of the top level
 # ------------------------------------------------------------------------------
 
-include = "signoff/phv_top.limits.toml"
+include = ["signoff/phv_top.limits.toml", "signoff/phv_top_bumps.toml"]
 design  = "designs/phv_top.json"
 
 # The database judged: final, or place while the layout is not routed
