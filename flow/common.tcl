@@ -381,8 +381,30 @@ proc place_along {pins layer side position start end} {
         }
         place_pin -pin_name $pin -layer $layer -location $location -placed_status
         place_pin -pin_name $pin -layer $layer -location [inside_die $pin $side $location] -placed_status
+        clamp_to_die $pin
         incr index
     }
+}
+
+# place_pin still centres a pin on the edge of a rectangular die, so a pin
+# that crosses the die box is drawn again inside it
+proc clamp_to_die {pin} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set bterm [$block findBTerm $pin]
+    set bpin  [lindex [$bterm getBPins] 0]
+    set box   [lindex [$bpin getBoxes] 0]
+    set dx [expr {max(0, [$die xMin] - [$box xMin]) - max(0, [$box xMax] - [$die xMax])}]
+    set dy [expr {max(0, [$die yMin] - [$box yMin]) - max(0, [$box yMax] - [$die yMax])}]
+    if {$dx == 0 && $dy == 0} {
+        return
+    }
+    set layer [$box getTechLayer]
+    set shape [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$shape
+    $bpin setPlacementStatus PLACED
 }
 
 # place_pin keeps the location it is given, and the detailed router cannot
@@ -427,7 +449,8 @@ proc inside_die {pin side location} {
     return [list $x [expr {$y - $half}]]
 }
 
-# Point in the die outline, by crossings of a ray to the east
+# Point in the die outline, by crossings of a ray to the east. A
+# rectangular die has no outline polygon, so its box serves.
 proc inside_outline {x y} {
     set block  [ord::get_db_block]
     set units  [$block getDbUnitsPerMicron]
@@ -435,6 +458,10 @@ proc inside_outline {x y} {
     set count  [$points size]
     set px [expr {$x * $units}]
     set py [expr {$y * $units}]
+    if {$count < 3} {
+        set die [$block getDieArea]
+        return [expr {$px > [$die xMin] && $px < [$die xMax] && $py > [$die yMin] && $py < [$die yMax]}]
+    }
     set inside 0
     for {set index 0} {$index < $count} {incr index} {
         set a [$points get $index]

@@ -89,7 +89,9 @@ ECO_HOLD_MARGIN  = 5
 # Final database and GDS
 # ------------------------------------------------------------------------------
 
-FINAL_SOURCE     = eco
+# The ECO stage is not used yet: its first run crashed in the detailed
+# router (R12)
+FINAL_SOURCE     = route
 FINAL_FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
 FINAL_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 GDS_MACRO_LEFS   =

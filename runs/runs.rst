@@ -2,22 +2,31 @@
 Quarry-PHV Run Table
 ==========================
 
-Each deciding run is listed below with its record. Timing is at the SS
-corner with 5% OCV and 28 ps setup uncertainty, from estimated
-parasitics and ideal clocks, since no run has reached a clock tree yet.
-Hold is the worst over the slow and fast corners. Overflow is from a global route made for the congestion
-estimate. No run has been routed, so no DRC count exists.
+Each deciding run is listed below with its record, failed ones too.
+Timing is at the SS corner with 5% OCV and 28 ps setup uncertainty.
+Up to R08 it comes from estimated parasitics and ideal clocks; R10 and
+R12 are the sign-off's own figures on extracted wires; R11 and R13 are
+the flow's estimates after the clock trees. Hold is the worst over the
+slow and fast corners. Overflow is from global routing, DRC is the
+detailed router's count at the end of the run.
 
-====== =========== ========== =========== ============ ======== ========= ==============
-Record Level       Stage      WNS (ps)    TNS (ps)     Hold     Overflow  Cell area um2
-====== =========== ========== =========== ============ ======== ========= ==============
-R01    phv_stage   failed     -           -            -        -         -
-R02    phv_stage   place      +57.3       0            -15.9    none      3,331
-R04    phv_top     place      -480.7      -121,864     -6.3     none      4,427
-R05    phv_top     place      -622.7      -57,449      -9.8     none      4,944
-R06    phv_stage   place      +33.4       0            -15.9    none      3,698
-R07    phv_top     place      -250.1      -7,481       -9.9     none      4,916
-R08    phv_top     place      -37.8       -162.5       -9.9     none      4,922
-====== =========== ========== =========== ============ ======== ========= ==============
+====== =========== ========== =========== ============ ========= ========= ====== ==============
+Record Level       Stage      WNS (ps)    TNS (ps)     Hold (ps) Overflow  DRC    Cell area um2
+====== =========== ========== =========== ============ ========= ========= ====== ==============
+R01    phv_stage   failed     -           -            -         -         -      -
+R02    phv_stage   place      +57.3       0            -15.9     none      -      3,331
+R04    phv_top     place      -480.7      -121,864     -6.3      none      -      4,427
+R05    phv_top     place      -622.7      -57,449      -9.8      none      -      4,944
+R06    phv_stage   place      +33.4       0            -15.9     none      -      3,698
+R07    phv_top     place      -250.1      -7,481       -9.9      none      -      4,916
+R08    phv_top     place      -37.8       -162.5       -9.9      none      -      4,922
+R09    phv_stage   failed     -           -            -         0         -      -
+R10    phv_stage   final      -60.1       -286         -1.4      0         0      4,056
+R11    phv_top     failed     -           -            -245.5    -         -      -
+R12    phv_stage   final      -60.5       -805         -0.46     0         0      4,059
+R13    phv_top     cts        -2,074.6    -5,907       -225.8    stopped   -      5,305
+====== =========== ========== =========== ============ ========= ========= ====== ==============
 
-R03 is the synthesis study that set ``PROFILES``.
+R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
+sign-off runs on the final database, and both ended in
+SIGNOFF FAIL. R13 was stopped in global routing (pins outside the die).

@@ -8,30 +8,37 @@ eight identical stage tiles (`phv_stage`) in one row, and a top
 scheduler, 32 delay-line SRAMs in the tiles' notches, memory BIST, an
 IEEE 1149.1 TAP and the staggered shift clocks.
 
-![Placed stage tile](runs/img/phv_stage_place.png)
+![Routed stage tile](runs/img/phv_stage_final.png)
 
-The design is **not signed off**. It has been taken through placement at
-both levels; clock trees, routing, GDS and the full sign-off are open.
+The design is **not signed off**. The tile has been taken to GDS and
+through a full sign-off run in all four modes. The top's clock trees
+are not closed, so it has no routed database of its own flow yet.
+The misses are listed in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run behind it (records in `runs/`). Figures from
-placement rest on estimated parasitics and ideal clocks, and top figures
-rest on the tile abstract and the SRAM's typical view, so they are
-estimates.
+Each figure names the run behind it (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 vector per cycle | 1.000 | bench `+test=workload` |
 | Tile cells (planned, then corrected) | 25,000 planned; 50,000 ceiling | 24,296 after synthesis | R03 |
 | Top cells of its own | 18,000 planned; 36,000 ceiling | 21,560 after synthesis | R08 |
-| Tile setup WNS / TNS at SS, placed | within 5% of 943 ps (about -47 ps) | +33.4 ps / 0 ps | R06 |
-| Top setup WNS / TNS at SS, placed | 0 ps | -37.8 ps / -162.5 ps (open) | R08 |
-| Tile utilization over the L core | 52% after routing | 44.4% placed | R06 |
-| SLVT share of cells | at most 32% | tile 1.0%, top 3.3%, placed | R06, R08 |
-| Scan chains | 36, within 10% | not stitched yet | open |
-| Hold buffers | under 8% of cell area | not measured (no tree) | open |
-| Static IR drop | 0.6% tile, 1.8% top | not measured | open |
+| Tile setup WNS / TNS, func, SS | 0 | -60.5 ps / -805 ps (38 endpoints) | R12 sign-off |
+| Tile hold WNS, every mode, FF | 0 | -0.46 ps (7 endpoints) | R12 sign-off |
+| Tile max slew | 0.32 ns | missed on long nets and scan inputs | R12 sign-off |
+| Tile DRC / LVS | clean | pass / pass | R12 sign-off |
+| Tile utilization over the L rows | 52% after routing | 49.2% with taps | R12, `layout-figures` |
+| Tile static IR drop, workload | 0.6% | 0.545% (3.8 mV) | R12 sign-off |
+| Tile static IR drop, shift | 0.6% | 0.050% VDD, 0.054% VSS | R12, `ir-shift` |
+| Tile power, workload | | 20.8 mW | R12 sign-off |
+| Tile clock tree, slow / fast | | 234.7 to 278.2 ps (skew 43.6) / 133.2 to 168.8 ps (skew 35.6) | R12, `clock-trees` |
+| Hold-buffer share of cell area, tile | under 8% | 2.95% func, 2.55% shift, 5.47% all | R12, `layout-figures` |
+| SLVT share of cells | at most 32% | tile 1.1% (R12), top 3.2% after its trees (R13) | |
+| Scan chains | 36, within 10% at each level | tile 4 x 1,203 (R12); top 1,545 to 1,546 (R13) | `layout-figures` |
+| Scan shift, tile final netlist | every chain | 4 chains, 0 errors, 0 X | R12, `scan-shift` |
+| Top setup / hold after its trees | 0 | -2,074.6 ps / -225.8 ps (estimate, open) | R13 |
+| Top routed, IR, sign-off | | not reached | open |
 | Bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff --only mutants` in `make ci` |
 
@@ -39,33 +46,105 @@ estimates.
 
 Closed: the specification and interface, the reference model, the RTL
 of both levels, a nine-run self-checking testbench that passes at
-`PROFILES` 8 and at 2 and 4, the constraints of both levels in the four
-modes (`func`, `bist`, `shift`, `capture`), and the flow through
-placement of both levels with a floorplan computed from the data flow.
+`PROFILES` 8, 2 and 4, the constraints of both levels in the four modes
+(`func`, `bist`, `shift`, `capture`), the flow of the tile from RTL to
+GDS with its views for the top, and the project's own checks.
 
-Open: the top's placed setup timing (R08: the configuration decoder
-drives the scheduler, about 450 um away, in one cycle; the scheduler's
-region is to move to the west end of the south strip), scan chain
-stitching, clock trees,
-routing, GDS, views, IR analysis, the full sign-off in all four modes,
-and the own scripts that need a routed netlist. The pending list is
-`signoff/pending`.
+Open: the top. Its clock trees leave large setup misses on its own
+scan outputs and hold misses at the tile inputs (R11, R13), and it has
+not been routed. The tile misses setup by 60.5 ps and the slew limit
+on some long nets, which the ECO stage is meant to mend, but its first
+run crashed in the detailed router (R12), so the tile's final database
+comes from the route stage.
 
-Known weaknesses of the bench: four of the mutants that signoff draws
-survive. Two change only the test-mode clocking (a clock multiplexer
-select and the divider's inverted phase), which the scan shift
-simulation is to cover. One removes the reset of tile 0's record of
-results due, which no port can show because a tile's reset lasts at
-least three edges and a late result lands in the slot of a discarded
-vector. One adds a write to the last March C- element, which changes
-only the march length, and the specification bounds that length
-without fixing it.
+RTL freeze is not declared. The tile's runs call for no RTL change, but
+the top has not been routed, and its placed timing (R08) pointed at the
+configuration decoder's path into the scheduler.
+
+## Flow
+
+Each stage is one script, run by make, that saves a database. A stage
+runs again only when the content of its inputs changes (settings and
+file hashes in `build/LEVEL/STAGE.manifest`).
+
+| Stage | Script | Does |
+|---|---|---|
+| `synth` | `flow/synth.tcl` | Yosys, clock gates and clock multiplexers as kit cells |
+| `floorplan` | `flow/floorplan_tile.tcl`, `flow/floorplan_top.tcl` | outline, pins on tracks, scan flops swapped in (`flow/scan_swap.tcl`) |
+| `pdn` | `flow/pdn_tile.tcl`, `flow/pdn_top.tcl` | power grid |
+| `place` | `flow/place.tcl` | global placement, scan chains stitched by location (`flow/scan_stitch.tcl`), repair, detailed placement |
+| `cts` | `flow/cts.tcl` | clock trees, setup and hold repair on propagated clocks |
+| `route` | `flow/route.tcl` | global route, repair on its parasitics, detailed route |
+| `eco` | `flow/eco.tcl` | repair on extracted parasitics, rerouted in place (tile) |
+| `final` | `flow/final.tcl` | fill, final database, netlist, DEF and extracted timing |
+| `gds` | Makefile | the DEF streamed with the cells' layouts by the flow's KLayout script |
+| `abstract` | `flow/abstract.tcl` | the tile's LEF and its Liberty views, one corner a session |
+
+## Own checks
+
+The sign-off command judges the design. These scripts cover what it
+does not measure, and each has a self-test that feeds it a bad input
+and expects it to fail (`make sim-checks-selftest`,
+`make layout-checks-selftest`).
+
+| Target | Script | Checks |
+|---|---|---|
+| `scan-shift` | `scripts/scan_shift/` | shift through all 36 chains of the final netlists, from an unknown start, clocked through the divider at 400 MHz |
+| `reset-four-state` | `scripts/reset_check/` | no control output of the top is X or Z after reset, Icarus, final netlists |
+| `layout-figures` | `scripts/layout_figures.tcl` | utilization over the rows, SLVT share, chain lengths traced through SI pins, hold-buffer share by class and mode |
+| `clock-trees` | `scripts/clock_trees.tcl` | insertion delay and skew of each tree, registers on port paths against the tree's mean |
+| `flat-timing` | `scripts/flat_timing.tcl` | both levels' netlists and parasitics timed flat, every mode, slow and fast |
+| `ir-shift` | `scripts/ir_shift.tcl` | static IR drop in shift, clock gates open, scan flops toggling half the time |
+| `check` | `scripts/check_floorplan.tcl` | floorplan and scan targets, SRAMs inside their tile's notch |
+
+Last results, on the tile's final database and netlist of R12: every
+check passed (scan shift, utilization, SLVT share, chains, hold-buffer
+shares, clock trees, IR in shift). The four-state reset check has run
+on the tile's final netlist with the top's synthesized netlist (PASS).
+No check has run on a routed top, and flat timing across the hierarchy
+has not run, since it needs both levels' final netlists.
+
+## Sign-off
+
+`signoff run signoff/phv_stage.toml --record` on the tile of R12 ended
+in SIGNOFF FAIL. It failed `slack` and `electrical` and passed
+everything else it judges, DRC, LVS, equivalence, the netlist against
+the RTL and the bench on both netlists among them. It ran before the two
+misses were entered in `signoff/pending`, where every miss now stands.
+The run wrote `runs/signoff.csv`, the figures that later runs are held
+to. The top has had no full sign-off run.
 
 The top's macro overlap check is not signed off: the sign-off command
 compares bounding boxes, so each SRAM in the notch of its L-shaped tile
 is reported as overlapping the tile. That item is a `tool:` row in
-`signoff/pending`, and `scripts/check_floorplan.tcl`, which holds every
-SRAM to its tile's L outline, stands in for it.
+`signoff/pending`, seen again with signoff 1.6d on the placement of R13,
+and `scripts/check_floorplan.tcl`, which holds every SRAM to its tile's
+L outline, stands in for it.
+
+## Known weaknesses
+
+Four of the mutants that signoff draws survive. Two change only the
+test-mode clocking (a clock multiplexer select and the divider's
+inverted phase). One removes the reset of tile 0's record of results
+due, which no port can show because a tile's reset lasts at least three
+edges and a late result lands in the slot of a discarded vector. One
+adds a write to the last March C- element, which changes only the
+march length, and the specification bounds that length without fixing
+it.
+
+The own checks have these limits. The scan-shift and reset simulations
+run without delays, so hold and the SRAMs' early clock are not
+modelled, and the chip-wide shift runs two-state in Verilator with the
+project's own flop models. The shift check drives shift only, with no
+capture, so two flops swapped within one chain would pass. The hold
+buffers are classed by the pins they reach, not by timing each mode.
+Flat timing averages the port budgets over the registers of both
+levels, which differs from the top's own sign-off. The IR check in
+shift assumes a 16 um bump pad and the typical corner.
+
+The settling time of `scan_enable` at every flop, which the tester
+procedure allows 10 ns, is bounded in the flow constraints but no check
+measures it on a routed netlist.
 
 ## Tools
 
@@ -88,22 +167,22 @@ synthesized top. Other targets:
 
 | Target | Does |
 |---|---|
-| `make place` | both levels through placement, tile first |
-| `make LEVEL=phv_stage place` | one level, by stage: `synth`, `floorplan`, `pdn`, `place` |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, then the own checks |
+| `make LEVEL=phv_stage gds abstract` | the tile to GDS and its views, by stage as in the flow table |
+| `make LEVEL=phv_top gds` | the top to GDS, after the tile's views |
 | `make check` | floorplan and scan targets of the placed levels |
 | `make bench` | every bench run on the RTL, after checking the cases |
 | `make bench-profiles` | the bench at `PROFILES` 2 and 4 |
 | `make cases` | regenerate `tests/cases` from the reference model |
+| `make scan-chains-doc` | regenerate `doc/scan_chains.rst` from the chain reports |
+| `make signoff-bumps` | regenerate `signoff/phv_top_bumps.toml` from the top's grid |
 
-A stage runs again only when the content of its inputs changes. Builds
-go to `build/`.
+Builds go to `build/`.
 
 ## Documents
 
 The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`, the integration notes in
-`doc/integration.rst`, and the design review in `doc/design_review.rst`.
-
-The tile's figures come from the sources of commit edfc38f, whose tile
-RTL is unchanged since, and the top's from commit 8015275, on which
-`make ci` passed (9 passed, 0 failed) in 24 minutes.
+`doc/integration.rst`, the design review in `doc/design_review.rst`,
+and the chain and shift-clock description for the tester in
+`doc/scan_chains.rst` (generated).
