@@ -165,6 +165,7 @@ dict for {bus bits} $tile_pin_x {
         set stage [expr {$index / $width_of_bus}]
         set x [expr {[dict get $tile_origin $stage] + [dict get $bits [expr {$index % $width_of_bus}]]}]
         place_pin -pin_name $top_pin -layer $edge_layer -location [list $x $height] -placed_status
+        clamp_to_die $top_pin
         unset index
     }
 }

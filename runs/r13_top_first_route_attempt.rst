@@ -44,4 +44,12 @@ tile's L outline, and ``place_pin`` centres pins on the edge of a
 rectangular die whatever location it is given. Pins that cross the die
 box are now drawn again inside it, and the run was stopped.
 
+A second run from those sources, on the tile views of R12, gave nearly
+the same trees (setup -2,080.0 ps and hold -196.2 ps at SS, hold repair
+stopped at 1,974 buffers) and met the same warning in global routing:
+the north-edge key and action pins, which line up with the tile pins,
+are placed by a ``place_pin`` of their own and had not been moved
+inside. They are now, the top's floorplan has no pin outside the die
+(0 of 4,482), and that run was stopped too.
+
 Not reached: detailed routing, GDS, IR, and the top's sign-off.
