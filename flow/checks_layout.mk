@@ -16,9 +16,9 @@ CHECK_JOBS    ?= 4
 check_openroad = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -no_splash -threads 1 -exit
 check_sta      = FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -no_splash -threads 1 -exit
 
-.PHONY: layout-checks layout-figures clock-trees flat-timing bump-sources signoff-bumps ir-shift layout-checks-selftest
+.PHONY: layout-checks layout-figures clock-trees flat-timing scan-enable-settle bump-sources signoff-bumps ir-shift layout-checks-selftest
 
-layout-checks: layout-figures clock-trees flat-timing ir-shift
+layout-checks: layout-figures clock-trees flat-timing scan-enable-settle ir-shift
 
 # ------------------------------------------------------------------------------
 # Utilization, SLVT share, scan chains and hold buffers
@@ -60,6 +60,16 @@ flat-timing:
 	        $(check_sta) scripts/flat_timing.tcl > $(FLAT_DIR)/RUN.log 2>&1' || true
 	MODE=summary MODES="$(FLAT_MODES)" CORNERS="$(CHECK_CORNERS)" RESULTS=$(FLAT_DIR) \
 	    $(check_sta) scripts/flat_timing.tcl
+
+# ------------------------------------------------------------------------------
+# scan_enable's settling time at the slow corner, each level's final netlist
+# ------------------------------------------------------------------------------
+
+scan-enable-settle: $(addprefix scan-enable-settle-,$(CHECK_LEVELS))
+
+scan-enable-settle-%:
+	mkdir -p $(CHECKS_DIR)
+	LEVEL=$* CORNER=slow RESULTS=$(CHECKS_DIR) $(check_sta) scripts/scan_enable_settle.tcl
 
 # ------------------------------------------------------------------------------
 # IR drop in shift: the tile first, since each tile instance at the top

@@ -136,6 +136,18 @@ expect flat_summary_missing '^FAIL  bist slow: .* does not exist' \
     MODE=summary MODES="func bist" CORNERS=slow RESULTS="$OUT/flat_good" $STA scripts/flat_timing.tcl
 
 # ------------------------------------------------------------------------------
+# scan_enable settling: a bound below the netlist's delay, a missing netlist
+# ------------------------------------------------------------------------------
+
+settle="LEVEL=phv_stage CORNER=slow TILE_NETLIST=$netlist TILE_SPEF=$spef RESULTS=$OUT/settle"
+
+expect settle_limit '^FAIL  settling .* exceeds the 100 ps bound' \
+    $settle LIMIT_PS=100 $STA scripts/scan_enable_settle.tcl
+expect settle_missing '^FAIL  .*/missing.v does not exist' \
+    LEVEL=phv_stage CORNER=slow TILE_NETLIST="$OUT/missing.v" RESULTS="$OUT/settle" \
+    $STA scripts/scan_enable_settle.tcl
+
+# ------------------------------------------------------------------------------
 # IR drop in shift and the bump points
 # ------------------------------------------------------------------------------
 
