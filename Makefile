@@ -272,6 +272,16 @@ final: $(BUILD_DIR)/final.odb
 GDS_CELLS  := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_INPUTS := $(BUILD_DIR)/final.odb $(GDS_CELLS) $(GDS_MACRO_FILES)
 
+# A level with hardened blocks is merged by flow/gds_merge.py, which keeps
+# each block drawn as in its own GDS; the flow's def2stream merges cells of
+# one name, and drew the tile's vias and cells over the top's
+ifneq ($(GDS_MACRO_FILES),)
+GDS_INPUTS += flow/gds_merge.py
+GDS_MERGE   = -rd cell_files="$(GDS_CELLS)" -rd macro_files="$(GDS_MACRO_FILES)" -r flow/gds_merge.py
+else
+GDS_MERGE   = -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
+endif
+
 $(BUILD_DIR)/gds.manifest: FORCE $(BUILD_DIR)/final.odb $(GDS_MACRO_FILES)
 	$(call manifest,GDS,$(GDS_INPUTS))
 
@@ -286,9 +296,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.manifest
 	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(GDS_DIR)/klayout.lyt \
 	    --lef-files $(TECH_LEF) $(SC_LEFS) $(GDS_MACRO_LEFS) --reference-dir $(GDS_DIR)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
-	    -rd in_def=$(GDS_DIR)/final.def -rd in_files="$(GDS_CELLS) $(GDS_MACRO_FILES)" \
-	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(GDS_DIR)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
+	    -rd in_def=$(GDS_DIR)/final.def -rd out_file=$@ -rd tech_file=$(GDS_DIR)/klayout.lyt \
+	    $(GDS_MERGE) 2>&1 | tee $(LOG_DIR)/gds.log
 	! grep -q '^\[ERROR\]' $(LOG_DIR)/gds.log
 
 gds: $(BUILD_DIR)/final.gds

@@ -15,5 +15,10 @@ for level in phv_stage phv_top; do
         echo "no $picture"
         continue
     fi
-    convert "$picture" -resize 480x -colors 32 "runs/img/${level}_$stage.png"
+    # The top is ten times wider than high: it keeps more pixels across
+    if [ "$level" = phv_top ]; then
+        convert "$picture" -resize 1400x -colors 64 "runs/img/${level}_$stage.png"
+    else
+        convert "$picture" -resize 480x -colors 32 "runs/img/${level}_$stage.png"
+    fi
 done
