@@ -25,6 +25,30 @@ write_summary $reports/eco_before.txt
 # Repair, only new and resized cells move
 # ------------------------------------------------------------------------------
 
+# Each signal net's pins, with their cells' masters, places and orientations.
+# A net whose entry changes has lost its wires' contact with some pin.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [list [$bterm getName]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set before [net_signatures]
+
 set fixed {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -51,6 +75,23 @@ foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }
 }
+
+# The detailed router keeps the wires it finds, so every changed net loses
+# its old wires and is routed again from its new guides
+set touched 0
+foreach {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+    }
+}
+utl::info FLW 98 "ECO: wires of $touched changed nets removed for rerouting"
+
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
