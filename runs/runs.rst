@@ -5,9 +5,9 @@ Quarry-PHV Run Table
 Each deciding run is listed below with its record, failed ones too.
 Timing is at the SS corner with 5% OCV and 28 ps setup uncertainty.
 Up to R08 it comes from estimated parasitics and ideal clocks; R10 and
-R12 are the sign-off's own figures on extracted wires; R11, R13 and
-R14 are the flow's estimates after the clock trees (R14's overflow is
-from the global route that followed). Hold is the worst over the
+R12 and R15 are the sign-off's own figures on extracted wires; R11,
+R13 and R14 are the flow's estimates after the clock trees (R14's
+overflow is from the global route that followed). Hold is the worst over the
 slow and fast corners. Overflow is from global routing, DRC is the
 detailed router's count at the end of the run.
 
@@ -27,10 +27,13 @@ R11    phv_top     failed     -           -            -245.5    -         -    
 R12    phv_stage   final      -60.5       -805         -0.46     0         0      4,059
 R13    phv_top     cts        -2,074.6    -5,907       -225.8    stopped   -      5,305
 R14    phv_top     cts        +8.4        0            -27.0     6         45     5,382
+R15    phv_top     final      -68.2       -146         -39.7     6         9      5,382
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
 sign-off runs on the final database, and both ended in
 SIGNOFF FAIL. R13 was stopped in global routing (pins outside the die).
 R14's detailed route was stopped unfinished, at 45 violations after 13
-iterations.
+iterations. R15 is the same top routed to the end (64 iterations, 9
+violations left) and the first full sign-off run of the top; the tile's
+sign-off was run again on R12's database in R15, with R12's figures.

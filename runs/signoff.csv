@@ -15,3 +15,20 @@ phv_stage,setup_slack_ns,-0.060457
 phv_stage,synth_cells,24296
 phv_stage,timed_endpoints,40480
 phv_stage,wire_length_um,355133
+phv_top,bench_cycles,467
+phv_top,bench_vectors_per_cycle,1
+phv_top,bench_workload_end_ns,383.143
+phv_top,bench_workload_start_ns,135.134
+phv_top,cell_area_um2,5124.11
+phv_top,core_area_um2,127819
+phv_top,die_area_um2,130467
+phv_top,excepted_endpoints,660
+phv_top,exceptions,22
+phv_top,hold_slack_ns,-0.039669
+phv_top,max_delays_ns,31.353
+phv_top,period_ns,0.943
+phv_top,power_mw,460.587
+phv_top,setup_slack_ns,-0.068249
+phv_top,synth_cells,21520
+phv_top,timed_endpoints,93266
+phv_top,wire_length_um,974300

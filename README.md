@@ -10,11 +10,12 @@ IEEE 1149.1 TAP and the staggered shift clocks.
 
 ![Routed stage tile](runs/img/phv_stage_final.png)
 
-The design is **not signed off**. The tile has been taken to GDS and
-through a full sign-off run in all four modes. The top has been placed,
-its clock trees built and balanced (R14) and its global route left 6
-overflows; its detailed route, GDS and sign-off run are not done yet.
-The misses are listed in `signoff/pending`.
+![Routed top](runs/img/phv_top_final.png)
+
+The design is **not signed off**. Both levels have been taken to GDS and
+through a full sign-off run in all four modes, the tile in R12 (run
+again in R15, SIGNOFF OPEN) and the top in R15 (SIGNOFF FAIL, its misses listed after the run). The
+misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,13 +37,24 @@ Each figure names the run behind it (records in `runs/`).
 | Tile clock tree, slow / fast | | 234.7 to 278.2 ps (skew 43.6) / 133.2 to 168.8 ps (skew 35.6) | R12, `clock-trees` |
 | Hold-buffer share of cell area, tile | under 8% | 2.95% func, 2.55% shift, 5.47% all | R12, `layout-figures` |
 | SLVT share of cells | at most 32% | tile 1.1% (R12), top 3.0% after its trees (R14) | `layout-figures`, CTS report |
-| Scan chains | 36, within 10% at each level | tile 4 x 1,203 (R12); top 1,545 to 1,546 (R14) | `layout-figures`, stitch report |
-| Scan shift, tile final netlist | every chain | 4 chains, 0 errors, 0 X | R12, `scan-shift` |
+| Scan chains | 36, within 10% at each level | tile 4 x 1,203 (R12); top 1,545 to 1,546 (R15) | `layout-figures`, stitch report |
 | Top setup / hold after its trees (estimate) | 0 | +8.4 ps / -12.8 ps SS, -27.0 ps FF | R14 |
 | Top setup / hold at global route (estimate) | 0 | -83.8 ps / -20.8 ps SS, -30.1 ps FF | R14 |
-| Top global-route overflow | 0 after detailed routing | 6 after 20 iterations | R14 |
-| Top detailed route | 0 violations | 45 after 13 iterations, stopped unfinished | R14 |
-| Top GDS, IR, sign-off, flat timing | | not reached | open |
+| Top global-route overflow | 0 after detailed routing | 6 after 20 iterations | R14, R15 |
+| Top detailed route | 0 violations | 9 after 64 iterations | R15 |
+| Top setup WNS / TNS, func and bist, SS | 0 | -68.2 ps / -145.7 ps (3 endpoints) | R15 sign-off |
+| Top setup WNS, shift and capture, SS | 0 | +299.5 ps (hold -33.5 ps SS, -39.3 ps FF) | R15 sign-off |
+| Top hold WNS, SS / FF | 0 | -35.0 ps (245 endpoints) / -39.7 ps (603) | R15 sign-off |
+| Top max slew | 0.32 ns | 301 pins over at SS, worst 0.876 ns | R15 sign-off |
+| Top DRC / LVS | clean | 82,661 V6 spacing markers / pass | R15 sign-off |
+| Top static IR drop, workload, with 50 um bumps | 1.8% | 4.95% VDD, 4.92% VSS | R15 sign-off |
+| Top static IR drop, shift | 1.8% | 1.263% VDD, 1.686% VSS | R15, `ir-shift` |
+| Top clock trees, domain means at SS | within 30 ps | 645.6 to 755.7 ps (spread 110.1) | R15, `clock-trees` |
+| Top utilization, SLVT, hold buffers | | 13.2% of the rows, SLVT 3.8%, hold buffers 3.87% func and 0.95% shift | R15, `layout-figures` |
+| Flat timing across both levels | 0 | setup -68.2 ps SS; hold -77.7 ps SS, -57.0 ps FF | R15, `flat-timing` |
+| Scan shift, final netlists | every chain | 36 chains, 0 errors | R15, `scan-shift` |
+| Reset, four-state, final netlists | no control output unknown | pass | R15, `reset-four-state` |
+| `scan_enable` settling | 10 ns | tile 857.0 ps, top 3,298.5 ps | R15, `scan-enable-settle` |
 | Bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff --only mutants` in `make ci` |
 
@@ -54,29 +66,28 @@ of both levels, a nine-run self-checking testbench that passes at
 (`func`, `bist`, `shift`, `capture`), the flow of both levels from RTL
 to GDS, and the project's own checks.
 
-Open: the top's detailed route, GDS and sign-off, and the misses of
-the tile's sign-off (R12). The top's clock trees are now built by a
-tap for each of its units and balanced by script (R14): after repair
-they leave setup +8.4 ps and hold -12.8 ps at SS and -27.0 ps at FF,
-against -2,074.6 ps and -225.8 ps in R13. Its global route left 6
-overflows after 20 iterations, and its detailed route was down to 45
-violations after 13 iterations when the session had to land; the run
-was stopped with it. The tile misses setup by 60.5 ps and the
-slew limit on some long nets; the ECO stage meant to mend them crashed
-in the detailed router (R12), so the tile's final database comes from
-the route stage, and mending the tile means routing the top again on
-its new views.
+Open: the misses of both levels' sign-off runs, listed in
+`signoff/pending` with their figures. The tile misses setup by 60.5 ps
+at SS and the slew limit on some long nets (R12). The top (R15) routed
+with 9 router violations left after 64 iterations, eight of them one
+fault repeated at every tile's `line_data[0]` pin; it misses setup by
+68.2 ps on one BIST compare in line 1 and hold by up to 39.7 ps at FF,
+because its clock trees, balanced within 24 ps on estimated wires, came
+out 110 ps apart once routed (pair 1's tiles early, the top's own
+registers late). The ECO stage that should mend both levels' last
+misses does not work yet: its detailed route, tried on the tile, saw
+hundreds of thousands of violations and was stopped (R15).
 
 ## RTL freeze
 
-RTL freeze is not declared yet. The RTL has not changed since commit
-8015275 (which registered `block_id` in the ingress), and the runs so
-far (R12 to R14) call for no RTL change: the top's misses were in its
-clock trees, floorplan and routing. The freeze waits for the top's
-routed timing, which decides whether the configuration decoder's path
-into the scheduler (-128.3 ps at placement, mended by the clock tree
-stage's repair, -83.8 ps again in the global route's estimate) needs a
-register stage.
+RTL freeze is declared: the RTL is frozen as it stands in commit
+8015275 (which registered `block_id` in the ingress), unchanged since.
+The routed top of R15 called for no RTL change: the configuration
+decoder's path into the scheduler, the worst at global route
+(-83.8 ps), meets timing once routed, and the remaining misses lie in
+clock balance, hold repair, slew and one wire of line 1's BIST compare,
+which the layout must mend. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Flow
 
@@ -115,29 +126,41 @@ and expects it to fail (`make sim-checks-selftest`,
 | `ir-shift` | `scripts/ir_shift.tcl` | static IR drop in shift, clock gates open, scan flops toggling half the time |
 | `check` | `scripts/check_floorplan.tcl` | floorplan and scan targets, SRAMs inside their tile's notch |
 
-Last results, on the tile's final database and netlist of R12: every
-check passed (scan shift, utilization, SLVT share, chains, hold-buffer
-shares, clock trees, IR in shift). The four-state reset check has run
-on the tile's final netlist with the top's synthesized netlist (PASS).
-No check has run on a routed top, and flat timing across the hierarchy
-has not run, since it needs both levels' final netlists.
+Last results (R15), on both levels' final databases and netlists:
+scan shift passed through all 36 chains of the final netlists and the
+four-state reset check passed; `scan-enable-settle` passed (857.0 ps in
+the tile, 3,298.5 ps across the top, every scan flop's SE pin reached);
+utilization, SLVT share, chains and hold-buffer shares passed at both
+levels; IR in shift passed (tile 0.050% VDD and 0.054% VSS, top 1.263%
+VDD and 1.686% VSS with the 50 um bumps). Two checks fail at the top:
+`clock-trees` (the domain trees' means 110.1 ps apart at SS) and
+`flat-timing` (hold in every mode, setup in func and bist); both stand
+in `signoff/pending`.
 
 ## Sign-off
 
 `signoff run signoff/phv_stage.toml --record` on the tile of R12 ended
-in SIGNOFF FAIL. It failed `slack` and `electrical` and passed
+in SIGNOFF FAIL, since its two misses were not yet in `signoff/pending`;
+run again on the same database in R15 it ended in SIGNOFF OPEN, with
+the same figures. It misses `slack` and `electrical` and passes
 everything else it judges, DRC, LVS, equivalence, the netlist against
-the RTL and the bench on both netlists among them. It ran before the two
-misses were entered in `signoff/pending`, where every miss now stands.
-The run wrote `runs/signoff.csv`, the figures that later runs are held
-to. The top has had no full sign-off run.
+the RTL and the bench on both netlists among them.
+
+`signoff run signoff/phv_top.toml --record` on the routed top of R15
+ended in SIGNOFF FAIL: 20 checks passed, and routing, ir, drc, slack,
+clocks, electrical and sdc failed, since they were entered in
+`signoff/pending` only after the run; macros (the `tool:` row) and
+levels (the tile is OPEN) stayed open. LVS passed once the top's GDS
+kept the tile as drawn in its own GDS (R15). The run wrote `runs/signoff.csv`, the figures
+that later runs are held to.
 
 The top's macro overlap check is not signed off: the sign-off command
 compares bounding boxes, so each SRAM in the notch of its L-shaped tile
 is reported as overlapping the tile. That item is a `tool:` row in
-`signoff/pending`, seen again with signoff 1.6d on the placement of R13
-and on the clock-tree database of R14, and `scripts/check_floorplan.tcl`, which holds every SRAM to its tile's
-L outline, stands in for it.
+`signoff/pending`, seen again with signoff 1.6d on the placement of
+R13, the clock-tree database of R14 and the routed top of R15, and
+`scripts/check_floorplan.tcl`, which holds every SRAM to its tile's L
+outline, stands in for it.
 
 ## Known weaknesses
 
@@ -161,19 +184,14 @@ levels, which differs from the top's own sign-off. The IR check in
 shift assumes a 16 um bump pad and the typical corner.
 
 The top's clock balance (`flow/cts_balance.tcl`) is set at the slow
-corner on estimated parasitics and is not measured again after routing.
-Delay buffers and long trunks do not scale alike, so at the fast corner
-the units on long trunks (the ingress, lines 0 and 7, tiles 0, 1, 6
-and 7) arrive relatively later, and most of the hold misses that the
-clock tree stage leaves are there. The trunk to tiles 0 and 1 arrives
-8 ps after its target. Hold repair stops at 8% of the instances. At the
-top, no repair runs after global routing (it reroutes the whole design
-at every repeater), so the routed timing carries the clock tree stage's
-repairs only.
-
-The settling time of `scan_enable` at every flop, which the tester
-procedure allows 10 ns, is bounded in the flow constraints but no check
-measures it on a routed netlist.
+corner on estimated parasitics, and the flow does not correct it after
+routing. Measured by `clock-trees` on the routed top (R15), the domain
+trees' means lie 110 ps apart at SS, against 24 ps planned. Delay buffers and long trunks do not scale
+alike, so at the fast corner the units on long trunks arrive relatively
+later. Hold repair stops at 8% of the instances. At the top, no repair
+runs after global routing (it reroutes the whole design at every
+repeater), and the ECO stage does not route yet, so the routed timing
+carries the clock tree stage's repairs only.
 
 ## Tools
 
