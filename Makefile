@@ -271,18 +271,21 @@ route: $(BUILD_DIR)/route.odb
 # Timing repair on the routed database
 # ------------------------------------------------------------------------------
 
-# Sessions: repair at every corner; hold under each mode of ECO_HOLD_MODES at
+# Sessions: repair at every corner; with ECO_CLOCKS = 1, the clocks on the
+# extracted wires (flow/eco_clocks.tcl); hold under each mode of ECO_HOLD_MODES at
 # ECO_HOLD_CORNER alone (flow/hold_mode.tcl); hold under the flow's
 # constraints at that corner, and the detailed route
 
 ECO_INPUTS := $(BUILD_DIR)/route.odb $(OPENROAD_COMMON) flow/eco.tcl flow/eco_procs.tcl flow/eco_hold.tcl \
-	$(if $(ECO_HOLD_MODES),flow/hold_mode.tcl) $(SDC) $(SDC_FILES)
+	$(if $(ECO_HOLD_MODES),flow/hold_mode.tcl) $(if $(filter 1,$(ECO_CLOCKS)),flow/eco_clocks.tcl flow/cts_balance.tcl) \
+	$(SDC) $(SDC_FILES)
 
 $(BUILD_DIR)/eco.manifest: FORCE $(BUILD_DIR)/route.odb
 	$(call manifest,ECO,$(ECO_INPUTS))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.manifest | $(KIT_FILES)
 	$(call openroad_run,flow/eco.tcl,eco)
+	$(if $(filter 1,$(ECO_CLOCKS)),$(call openroad_run,flow/eco_clocks.tcl,eco_clocks))
 	$(call hold_modes,eco_repair,$(ECO_HOLD_MODES),$(ECO_HOLD_CORNER),$(ECO_HOLD_MARGIN))
 	$(call openroad_run,flow/eco_hold.tcl,eco_hold)
 

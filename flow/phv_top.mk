@@ -151,6 +151,19 @@ ECO_HOLD_CORNER   = fast
 ECO_HOLD_MODES    = func shift
 ECO_BUFFER_PORTS  = 0
 
+# Clocks on the extracted wires after the first repair session
+# (flow/eco_clocks.tcl): the clk pin's buffer, the pair reset strings spread,
+# a buffer at each tile's rst_n pin, and every tap and pair to one mean at
+# SS. A pair's tile registers count as its clock pins plus the tile's mean
+# insertion in place: R22's flat clock-trees check read the pair means 21.9
+# ps (SS) and 7.6 ps (FF) under the tile pins' arrival in this session plus
+# the tile's own mean (240.1 and 143.3 ps alone, whose clock pin has a slow
+# driving cell), the same for all four pairs within 0.4 ps.
+ECO_CLOCKS             = 1
+ECO_TILE_RESET_BUFFER  = BUFx6f_ASAP7_75t_L
+ECO_TILE_CLOCK_MEAN_PS = slow 218.2 fast 135.7
+ECO_SRAM_BUFFERS       = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
 # ------------------------------------------------------------------------------
 # Final database and GDS
 # ------------------------------------------------------------------------------
