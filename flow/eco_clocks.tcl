@@ -20,6 +20,8 @@
 #    340 um from one BUFx24, and the slow edge took the tile's own rst_n
 #    buffer 418 ps, which the tile's timing view, written at an ideal input
 #    transition, does not show (flat timing, R22: setup -66.4 ps at SS).
+#    A reset net whose loads lie beyond ECO_RESET_REACH_UM of its driver
+#    gets a repeater halfway to them.
 # 4. Every group of clock sinks, each top unit's tap and each pair's two
 #    tiles, delayed to the latest group's mean arrival at SS, by buffers
 #    ahead of the group's first trunk repeater, so that a unit's SRAMs move
@@ -191,6 +193,7 @@ foreach pair {0 1 2 3} {
 # ------------------------------------------------------------------------------
 
 set reset_master [find_master $::env(ECO_TILE_RESET_BUFFER)]
+set reset_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(FLOORPLAN_TILE)} {
         continue
@@ -214,7 +217,59 @@ foreach inst [$block getInsts] {
         # Below the tile row, under the pin; legalization finds the site
         set by [expr {[[$inst getBBox] yMin] - 3 * $row}]
         move_to $buffer $x $by
+        lappend reset_nets $net
     }
+}
+
+# A reset net whose loads lie far from its driver gets a repeater halfway
+# to them: the wire that fed tiles 6 and 7 runs 340 um from one BUFx24, and
+# with the new buffers at its end instead of the tiles' own pins it read
+# 0.428 ns of slew at rst_buffer_u_stage7/A in sign-off (R23, 0.32 ns
+# allowed). The slew repair below cannot see it: the net has no extracted
+# value once its loads changed.
+set reach [expr {$::env(ECO_RESET_REACH_UM) * $units}]
+foreach net [lsort -unique $reset_nets] {
+    set driver ""
+    set far    {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 173 "Reset net [$net getName] has no driver."
+    }
+    lassign [$driver getLocation] dx dy
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach} {
+            lappend far $iterm
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+    }
+    if {[llength $far] == 0} {
+        continue
+    }
+    set name     "rst_repeater_[$net getName]"
+    set repeater [odb::dbInst_create $block $trunk_master $name]
+    set output   [odb::dbNet_create $block "${name}_out"]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set mx [expr {($dx + $sx / [llength $far]) / 2.0}]
+    set my [expr {($dy + $sy / [llength $far]) / 2.0}]
+    move_to $repeater $mx $my
+    say_balance lines [format "%s: %d loads beyond %.0f um from %s, repeater at (%.1f, %.1f)" [$net getName] \
+        [llength $far] $::env(ECO_RESET_REACH_UM) [$driver getName] [expr {$mx / $units}] [expr {$my / $units}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -574,6 +629,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 legalize_new_cells $kept
 check_placement -verbose
 global_route -end_incremental -allow_congestion
+
 
 write_summary $reports/eco_clocks.txt
 set handle [open $reports/eco_clocks_balance.txt w]

@@ -143,9 +143,11 @@ ROUTE_HOOKS        = flow/cts_balance.tcl flow/slew_limit_top.tcl flow/route_top
 # ------------------------------------------------------------------------------
 
 # As the tile's, with the ports buffered at placement already, and hold
-# under each sign-off mode's budgets at the fast corner alone
+# under each sign-off mode's budgets at the fast corner alone. The hold
+# margin is 8 ps: with 5, the reroute of every wire left 9 endpoints of the
+# egress copy at -1.0 ps at FF (R23)
 ECO_SETUP_MARGIN  = 10
-ECO_HOLD_MARGIN   = 5
+ECO_HOLD_MARGIN   = 8
 ECO_SLEW_MARGIN   = 20
 ECO_HOLD_CORNER   = fast
 ECO_HOLD_MODES    = func shift
@@ -161,6 +163,7 @@ ECO_BUFFER_PORTS  = 0
 # driving cell), the same for all four pairs within 0.4 ps.
 ECO_CLOCKS             = 1
 ECO_TILE_RESET_BUFFER  = BUFx6f_ASAP7_75t_L
+ECO_RESET_REACH_UM     = 150
 ECO_TILE_CLOCK_MEAN_PS = slow 218.2 fast 135.7
 ECO_SRAM_BUFFERS       = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
