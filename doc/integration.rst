@@ -7,8 +7,9 @@ in one row, 32 delay-line SRAMs in the tiles' notches, and the top's own
 ingress, egress, scheduler, BIST and TAP logic. It is delivered as GDS,
 LEF, Liberty, netlists, SPEF and SDC, built by ``make handoff`` from the
 final databases. The figures below come from the final databases of run
-R22 (tile and top; the tile's equal R20's), except where a section names
-an older run. The tile is signed off and the top is not; section 13 lists every
+R22 (the tile, whose figures equal R20's) and run R24 (the top: R22's
+routed top through its ECO), except where a section names an older run.
+The tile is signed off and the top is not; section 13 lists every
 known miss.
 
 1 Placement in the Switch
@@ -64,8 +65,9 @@ R22 (the same as R21), as ``scripts/pin_map.tcl`` prints them. Every
 signal port but ``clk``, ``tck`` and ``test_mode`` meets one
 ``BUFx2_ASAP7_75t_L`` inside the top (4,476 port buffers, run R22), so
 each input presents one buffer's pin and each output is driven by one;
-``test_mode`` has a buffer tree, and ``clk`` drives the five clock
-multiplexers and the divider's clock gate directly (section 13). The key and action pins of
+``test_mode`` has a buffer tree, and ``clk`` meets one
+``BUFx12f_ASAP7_75t_L`` (``clk_port_buffer``, run R24), which drives the
+five clock multiplexers and the divider's clock gate. The key and action pins of
 stage k lie above tile k, which is placed at
 x = 31.104 + 126.144k um (y = 27.648 um), and the scan pins of chains 4k to 4k+3 below
 it. The pins of chains 32 to 35 lie at the ends of their chains along
@@ -120,9 +122,9 @@ for run R21 (the grid of R22 is the same). Sign-off's IR analysis and the own sh
 points every 2 um of strap under an assumed 16 um pad at each bump, so a
 different bump map or pad must be analysed again. The static drop budget of
 the requirements is 3% per rail at 1.25 times the workload's power, of
-which the top takes 1.8% and the tile 0.6%. The block's power is 453.2
-mW in the sustained workload at TT and 93.1 mW in scan shift (run R22).
-The measured drops (1.25% VDD and 1.34% VSS in the workload, run R22)
+which the top takes 1.8% and the tile 0.6%. The block's power is 454.7
+mW in the sustained workload at TT and 93.2 mW in scan shift (run R24).
+The measured drops (1.25% VDD and 1.34% VSS in the workload, run R24)
 are in the sign-off summary.
 
 5 Clocks
@@ -152,18 +154,19 @@ shift, capture  tester (divider)   12.5   9.2    7.2
 =============== ================== ====== ====== ======
 
 The insertion delay of each functional tree, from the own clock-tree
-check of the routed top of run R22, is given below. The trees are meant
-to lie within 30 ps of one another; at SS they lie 47.2 ps apart
-(section 13).
+check of the routed top of run R24, is given below. The trees are meant
+to lie within 30 ps of one another; they lie 25.2 ps apart at SS and
+11.2 ps at FF (run R22, before the ECO balanced them on extracted wires:
+47.2 and 25.4 ps).
 
 ===================================== =============== ===============
 Tree                                  Mean at SS (ps) Mean at FF (ps)
 ===================================== =============== ===============
-top registers                         557.2           346.0
-tiles 0 and 1                         522.3           327.9
-tiles 2 and 3                         528.6           336.7
-tiles 4 and 5                         509.9           320.6
-tiles 6 and 7                         523.4           330.6
+top registers                         604.2           374.6
+tiles 0 and 1                         614.9           384.9
+tiles 2 and 3                         589.8           373.8
+tiles 4 and 5                         598.5           373.7
+tiles 6 and 7                         609.0           381.7
 ===================================== =============== ===============
 
 6 Port Budgets
@@ -325,31 +328,25 @@ before chip sign-off.
 ===============
 
 The tile is signed off (runs R20 and R22, SIGNOFF PASS). The top is not:
-its sign-off run of R22 and the checks run again on its ECO leave the
-misses below, which stand in the project's pending list.
+its sign-off run of R24 (SIGNOFF OPEN, the macro overlap alone) and the project's own checks on it
+leave the misses below, which stand in the project's pending list.
 
 ================================ =====================================================================
 Miss                             Figure and cause
 ================================ =====================================================================
-top port buffer                  ``clk`` meets the clock multiplexers and the divider's clock gate
-                                 with no buffer between (setup, hold and slew pass on the top after
-                                 its ECO, run R22)
-top clock skew and slew          the ingress port registers lie up to 49.1 ps before the core
-                                 tree's mean at SS (47.15 ps allowed); 2 clock pins of the pair
-                                 reset registers reach 101.4 ps of slew at TT (60 allowed)
 macro overlap                    sign-off compares bounding boxes, so each SRAM in a notch reads
                                  as overlapping its tile; the project's floorplan check holds every
-                                 SRAM to its tile's L instead
-clock trees                      the five functional tree means lie 47.2 ps apart at SS (25.4 ps
-                                 at FF) against 30 ps; the SRAMs lead their write registers by
-                                 67.8 to 101.3 ps at SS and 17.9 to 51.6 ps at FF against
-                                 60 +- 36 ps
-flat timing                      the own flat timing of both levels fails in func and bist (setup
-                                 -66.4 ps at SS into tile 7's reset, hold -7.0 ps at FF) and in
-                                 shift and capture (hold -23.6 ps at FF); the tile's timing views
-                                 hold scalar values taken at an ideal input transition, so the
-                                 top's sign-off reads the tile's inputs behind slow wires as faster
-                                 than they are
-make signoff time                not yet run as one command from a clean checkout; its steps took
-                                 about 4 h in R22
+                                 SRAM to its tile's L instead (a ``tool:`` row, tried again on R23
+                                 and R24)
+flat timing                      the own flat timing of both levels fails in shift and capture:
+                                 hold -6.5 ps at FF over 715 port paths into the tiles' port
+                                 registers, which the top's sign-off passes; the tile's timing
+                                 views hold scalar values taken at an ideal input transition.
+                                 func and bist pass at SS and FF
+SRAM clock lead                  2 of the 32 SRAMs lead their write registers by more than 96 ps
+                                 at SS (98.5 and 105.4 ps; FF 30.1 to 48.5 ps, a pass)
+hold-buffer share                8.31% of cell area summed over the modes; func alone 7.92% and
+                                 shift 0.65%, each under the 8% that the specification sets per mode
+make signoff time                not yet run as one command from a clean checkout; its steps
+                                 take about 4 h 50 min by the figures of R22 to R24
 ================================ =====================================================================

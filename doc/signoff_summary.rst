@@ -1,6 +1,6 @@
 .. Written by scripts/signoff_summary.py from the sign-off reports in build/signoff/LEVEL
    and the own checks in build/checks/layout. It is regenerated, not edited, with
-   make signoff-summary RUN=R22
+   make signoff-summary RUN="phv_stage=R22 phv_top=R24"
 
 =====================================
 Quarry-PHV Sign-off Summary
@@ -17,7 +17,7 @@ The sign-off verdict of each level is given below.
 Level         Run Sign-off verdict Sign-off version
 ============= === ================ ================
 ``phv_stage`` R22 PASS             1.6d
-``phv_top``   R22 FAIL             1.6d
+``phv_top``   R24 OPEN             1.6d
 ============= === ================ ================
 
 The reports qualify their figures as follows. Figures that rest on these views are estimates.
@@ -52,20 +52,20 @@ capture FF     +1,061.4       0              0 of 10,120  +0.4          0       
 2.2 ``phv_top``
 ---------------
 
-The timing of ``phv_top`` in each mode is given below (run R22).
+The timing of ``phv_top`` in each mode is given below (run R24).
 
-======= ====== ============== ============== ============ ============= ============= ============= ===
-Mode    Corner Setup WNS (ps) Setup TNS (ps) Setup misses Hold WNS (ps) Hold TNS (ps) Hold misses   Run
-======= ====== ============== ============== ============ ============= ============= ============= ===
-func    SS     +64.2          0              0 of 23,351  +7.2          0             0 of 23,277   R22
-func    FF     +273.7         0              0 of 23,351  -7.0          -49.2         18 of 23,277  R22
-bist    SS     +64.2          0              0 of 23,351  +7.2          0             0 of 23,277   R22
-bist    FF     +273.7         0              0 of 23,351  -7.0          -49.2         18 of 23,277  R22
-shift   SS     +333.6         0              0 of 23,360  +7.2          0             0 of 23,269   R22
-shift   FF     +566.3         0              0 of 23,360  -14.5         -2,659.9      536 of 23,269 R22
-capture SS     +333.6         0              0 of 23,360  +7.2          0             0 of 23,269   R22
-capture FF     +566.3         0              0 of 23,360  -14.5         -2,659.9      536 of 23,269 R22
-======= ====== ============== ============== ============ ============= ============= ============= ===
+======= ====== ============== ============== ============ ============= ============= =========== ===
+Mode    Corner Setup WNS (ps) Setup TNS (ps) Setup misses Hold WNS (ps) Hold TNS (ps) Hold misses Run
+======= ====== ============== ============== ============ ============= ============= =========== ===
+func    SS     +37.1          0              0 of 23,351  +25.5         0             0 of 23,277 R24
+func    FF     +298.2         0              0 of 23,351  +2.6          0             0 of 23,277 R24
+bist    SS     +37.1          0              0 of 23,351  +25.5         0             0 of 23,277 R24
+bist    FF     +298.2         0              0 of 23,351  +2.6          0             0 of 23,277 R24
+shift   SS     +330.5         0              0 of 23,360  +25.5         0             0 of 23,269 R24
+shift   FF     +575.9         0              0 of 23,360  +2.6          0             0 of 23,269 R24
+capture SS     +330.5         0              0 of 23,360  +25.5         0             0 of 23,269 R24
+capture FF     +575.9         0              0 of 23,360  +2.6          0             0 of 23,269 R24
+======= ====== ============== ============== ============ ============= ============= =========== ===
 
 3 Hold Buffers
 ==============
@@ -77,11 +77,11 @@ Level         Modes               Buffers Area (um2) Share (%) Limit (%) Check R
 ============= =================== ======= ========== ========= ========= ===== ===
 ``phv_stage`` func, bist, capture 1709    124.59     2.99      8.0       PASS  R22
 ``phv_stage`` shift               1860    135.59     3.25      8.0       PASS  R22
-``phv_top``   func, bist, capture 1932    140.84     2.60      8.0       PASS  R22
-``phv_top``   shift               404     29.45      0.54      8.0       PASS  R22
+``phv_top``   func, bist, capture 6249    455.55     7.92      8.0       PASS  R24
+``phv_top``   shift               509     37.11      0.65      8.0       PASS  R24
 ============= =================== ======= ========== ========= ========= ===== ===
 
-The total of hold buffers is 3,525 in ``phv_stage`` and 2,139 in ``phv_top``.
+The total of hold buffers is 3,525 in ``phv_stage`` and 6,551 in ``phv_top``.
 
 4 Static IR Drop
 ================
@@ -95,10 +95,10 @@ Level         Activity Rail Drop (mV) Drop (%) Limit (%) Run
 ``phv_stage`` workload VSS  2.71      0.388    0.6       R22
 ``phv_stage`` shift    VDD  0.37      0.053    0.6       R22
 ``phv_stage`` shift    VSS  0.34      0.048    0.6       R22
-``phv_top``   workload VDD  8.73      1.248    1.8       R22
-``phv_top``   workload VSS  9.34      1.335    1.8       R22
-``phv_top``   shift    VDD  3.12      0.446    1.8       R22
-``phv_top``   shift    VSS  3.27      0.467    1.8       R22
+``phv_top``   workload VDD  8.74      1.248    1.8       R24
+``phv_top``   workload VSS  9.35      1.335    1.8       R24
+``phv_top``   shift    VDD  3.12      0.446    1.8       R24
+``phv_top``   shift    VSS  3.27      0.467    1.8       R24
 ============= ======== ==== ========= ======== ========= ===
 
 The worst workload drop lies at the instances below.
@@ -122,6 +122,6 @@ Level         Activity                            Corner Power (mW) Run
 ============= =================================== ====== ========== ===
 ``phv_stage`` workload (test=workload, mode func) TT     19.96      R22
 ``phv_stage`` scan shift                          TT     3.49       R22
-``phv_top``   workload (test=workload, mode func) TT     453.17     R22
-``phv_top``   scan shift                          TT     93.12      R22
+``phv_top``   workload (test=workload, mode func) TT     454.75     R24
+``phv_top``   scan shift                          TT     93.22      R24
 ============= =================================== ====== ========== ===

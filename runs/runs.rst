@@ -36,6 +36,8 @@ R20    phv_stage   final      +41.9       0            +0.4      0         0    
 R21    phv_top     final      +22.0       0            -24.8     0         1      5,312
 R22    phv_top     final      +64.2       0            -14.5     0         0      5,669
 R22    phv_top     eco        +34.5       0            +4.9      0         0      5,743
+R23    phv_top     eco        +37.0       0            -1.0      0         0      5,948
+R24    phv_top     eco        +37.1       0            +2.6      0         0      5,999
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
@@ -75,3 +77,13 @@ corner alone: 0 router violations, setup met, hold missed at FF, and
 one full sign-off run of the top (SIGNOFF FAIL on two stale pending
 rows); its second line is the top after its ECO, whose setup and hold
 sign-off's slack check passes in every mode (record R22).
+
+R23 is R22's routed top through an ECO with a clock session of its own
+(``flow/eco_clocks.tcl``): the ``clk`` pin buffered, the pair reset
+strings spread, a buffer at each tile's ``rst_n`` pin, and every tap,
+pair trunk and SRAM branch balanced on extracted wires; its sign-off
+passed every clock item and failed on slew at two new reset buffers and
+hold at FF by 1.0 ps on 9 endpoints. R24 adds a repeater on the long
+reset wire and an 8 ps hold margin: SIGNOFF OPEN, with every check
+passing but the macro overlap's ``tool:`` row (record R23 holds
+both, and the full sign-off of R22's ECO'd top, SIGNOFF OPEN).

@@ -14,17 +14,18 @@ IEEE 1149.1 TAP and the staggered shift clocks.
 
 The design is **not signed off** as a whole. The tile is signed off:
 `signoff run signoff/phv_stage.toml` gives SIGNOFF PASS in its four
-modes (runs R20 and R22, with the same figures). The top, rebuilt with a
-buffer at every port, hold repair under the sign-off modes' own
-constraints and its ECO stage (run R22), routes with no violation and
-meets setup and hold in every mode at SS, TT and FF (setup +34.5 ps at
-SS, hold +4.9 ps at FF), by sign-off's `slack` check on the ECO'd top.
-Its one full sign-off run, on the top before the ECO, ended in SIGNOFF
-FAIL on two stale pending rows, with DRC, LVS, IR, power, grid,
-gate-level simulation, equivalence, routing, levels and goals passing.
-Open at the top: the unbuffered `clk` port, clock port skew and slew,
-the macro overlap `tool:` row, and the own clock-tree and flat timing
-checks, all listed in `signoff/pending`.
+modes (runs R20 and R22, with the same figures). The top (run R24: R22's
+routed top through an ECO that buffers the `clk` pin, balances the
+clock trees on extracted wires and repairs hold under each sign-off
+mode) gives SIGNOFF OPEN (28 checks passed), where every check passes but the macro
+overlap, which stands under its `tool:` row: sign-off compares bounding
+boxes, and each SRAM in a tile's notch reads as overlapping that tile.
+Open besides, by the project's own checks: flat timing across both
+levels (hold at FF in shift on port paths into the tiles, which the
+tile's timing views do not show), the SRAM clock lead at SS (2 of 32
+SRAMs), the hold-buffer share summed over the modes (8.31%; each mode
+alone is under 8%), and `make signoff` untimed from a clean checkout,
+all listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,31 +48,33 @@ Each figure names the run behind it (records in `runs/`).
 | Tile power, workload | | 20.0 mW | R22 sign-off (R20 the same) |
 | Tile clock tree, slow / fast | | 225.4 to 262.3 ps (skew 36.9) / 129.6 to 161.8 ps (skew 32.2) | R22, `clock-trees` (R20 the same) |
 | Hold-buffer share of cell area, tile | under 8% | 2.99% func, 3.25% shift, 6.16% all | R22, `layout-figures` (R20 the same) |
-| SLVT share of cells | at most 32% | tile 1.1%, top 3.4% (R22) | `layout-figures` |
-| Scan chains | 36, within 10% at each level | tile 4 x 1,203; top 1,545 to 1,546 (R22) | `layout-figures`, stitch report |
+| SLVT share of cells | at most 32% | tile 1.1% (R22), top 3.1% (R24) | `layout-figures` |
+| Scan chains | 36, within 10% at each level | tile 4 x 1,203 (R22); top 1,545 to 1,546 (R24) | `layout-figures`, stitch report |
 | Tile scan wiring | | 16,274 um of SI links, longest 43.8 um (R12: 96,854 um, 76.1 um) | R18 placement |
 | Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.9 to +9.9 ps (445 buffers) and shift +3.3 to +10.0 ps (571) | R22 |
 | Top setup / hold at global route (estimate) | 0 | +6.4 ps / +13.9 ps SS, +0.3 ps FF | R22 |
 | Top global-route overflow | 0 | 0, with clock nets on M6 and M7 (R17 on R12's tile: 123) | R22 |
 | Top detailed route | 0 violations | 0 after 60 iterations, 1 h 20 min at 10 threads (R21: 1 after 57) | R22 |
-| Top setup WNS / TNS, SS / FF | 0 | func and bist +34.5 ps / 0, +273.8 ps at FF; shift and capture +338.3 ps / 0, +566.8 ps at FF (before the ECO: +64.2 ps at SS) | R22 ECO, sign-off `slack` |
-| Top hold, shift and capture, SS / TT / FF | 0 | +5.2 ps / +13.1 ps / +4.9 ps, TNS 0 (before the ECO: -14.5 ps at FF over 536 port paths) | R22 ECO, sign-off `slack` |
-| Top hold, func and bist, SS / TT / FF | 0 | +5.2 ps / +13.1 ps / +5.0 ps, TNS 0 (before the ECO: -7.0 ps at FF over 18) | R22 ECO, sign-off `slack` |
-| Top max slew, port buffers | 0.32 ns; a buffer at every port | slew pass; `clk` alone without a buffer (R21: 3,663 ports; before the ECO 2 slew pins) | R22 ECO, sign-off `electrical` |
-| Top DRC / LVS | clean | pass (R15: 82,661 V6 markers) / pass | R22 sign-off |
-| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.25% VDD, 1.34% VSS | R22 sign-off |
-| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R22, `ir-shift` |
-| Top clock trees, domain means, SS / FF | within 30 ps | 509.9 to 557.2 ps (spread 47.2) / 320.6 to 346.0 ps (spread 25.4), routed | R22, `clock-trees` |
-| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 67.8 to 101.3 ps / 17.9 to 51.6 ps | R22, `clock-trees` |
-| Top utilization, SLVT, hold buffers | hold buffers under 8% | 14.6% of the rows, SLVT 3.4%, hold buffers 2.60% func and 0.54% shift | R22, `layout-figures` |
-| Flat timing across both levels | 0 | func and bist: setup -66.4 ps SS (203 paths, the pair reset register into tile 7's reset), hold -7.0 ps FF; shift and capture: hold -23.6 ps FF (990); pass at SS | R22 netlists, `flat-timing` |
+| Top ECO detailed route | 0 violations | 0 after 31 iterations, 39 min at 6 threads (R23: 0 after 29) | R24 |
+| Top setup WNS / TNS, SS / FF | 0 | func and bist +37.1 ps / 0, +298.2 ps at FF; shift and capture +330.5 ps / 0, +575.9 ps at FF (R22 after its ECO: +34.5 ps at SS) | R24 sign-off |
+| Top hold, shift and capture, SS / TT / FF | 0 | +25.5 ps / +10.3 ps / +2.6 ps, TNS 0 (R22 before its ECO: -14.5 ps at FF over 536 port paths) | R24 sign-off |
+| Top hold, func and bist, SS / TT / FF | 0 | +25.5 ps / +10.3 ps / +2.6 ps, TNS 0 (R23, hold margin 5 ps: -1.0 ps at FF over 9) | R24 sign-off |
+| Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, `clk` buffered (R22: `clk` alone without one; R23: 2 reset pins at 0.428 ns) | R24 sign-off `electrical` |
+| Top DRC / LVS | clean | pass (R15: 82,661 V6 markers) / pass | R24 sign-off |
+| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.25% VDD, 1.34% VSS | R24 sign-off |
+| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R24, `ir-shift` |
+| Top clock trees, domain means, SS / FF | within 30 ps | 589.8 to 614.9 ps (spread 25.2) / 373.7 to 384.9 ps (spread 11.2), routed (R22: 47.2 / 25.4) | R24, `clock-trees` |
+| Top port registers from their tree's mean | 5% of the period | within 37.7 ps at SS (R22: 52.7) | R24, `clock-trees`; sign-off `clocks` |
+| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 45.5 to 105.4 ps (2 of 32 SRAMs over 96) / 30.1 to 48.5 ps | R24, `clock-trees` |
+| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.5% of the rows, SLVT 3.1%, hold buffers 7.92% func and 0.65% shift, 8.31% summed over the modes (the own check's third item, failed) | R24, `layout-figures` |
+| Flat timing across both levels | 0 | func and bist pass at SS and FF (setup +37.1 ps, hold +2.6 ps at FF; R22: -66.4 ps into tile 7's reset); shift and capture: hold -6.5 ps at FF over 715 port paths into the tiles | R24 and R22 netlists, `flat-timing` |
 | Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R22 floorplan |
-| Scan shift, final netlists | every chain | 36 chains, 44,678 flops in their described order | R22, `scan-shift` |
-| Reset, four-state, final netlists | no control output unknown | pass | R22, `reset-four-state` |
-| `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,487.3 ps (R22) | `scan-enable-settle` |
+| Scan shift, final netlists | every chain | 36 chains, 44,678 flops in their described order | R24, `scan-shift` |
+| Reset, four-state, final netlists | no control output unknown | pass | R24, `reset-four-state` |
+| `scan_enable` settling | 10 ns | tile 835.1 ps (R22), top 3,472.0 ps (R24) | `scan-enable-settle` |
 | Bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20 (the survivor equivalent); tile 29 of 30, 19 of 20 | `signoff --only mutants` in `make ci` |
-| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R22 netlists, `bist-netlist` |
+| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R24 netlists, `bist-netlist` |
 
 ## Status
 
@@ -86,18 +89,17 @@ Closed: the tile, signed off in R20 (setup +41.9 ps at SS, hold +0.4 ps
 at FF, DRC, LVS, IR and gate-level simulation clean), its ECO stage with
 the hold round at the fast corner alone.
 
-Open: the top (R22). After its ECO it routes with no violation and
-meets setup and hold in every mode and corner (sign-off's `slack` and
-`electrical` checks run alone on the ECO'd top; `electrical` leaves
-only the `clk` port without a buffer). The ingress port registers'
-clock skew (49.1 ps against 47.15) and 2 clock pins of the pair reset
-registers over the clock slew limit at TT stay open, as measured on
-the top before the ECO. The domain means lie 47.2 ps apart at SS
-(25.4 at FF) against 30 ps; flat timing fails, on setup through tile
-7's reset port (see known weaknesses); the ECO'd top has not had a full
-sign-off run, and `make signoff` has not been timed from a clean
-checkout. Figures come from commit 71cb3e8's flow (the later commits
-of this run add records and pending rows).
+Open: the top (R24). Its full sign-off run gives SIGNOFF OPEN, 28 checks passed: setup,
+hold, slew, port buffers, clock skew and slew, DRC, LVS, IR, power,
+routing and the rest pass, and only the macro overlap's `tool:` row is
+left. The own checks leave flat timing in shift and capture (hold
+-6.5 ps at FF over 715 port paths into the tiles), the SRAM clock lead
+at SS (2 SRAMs at 98.5 and 105.4 ps against 96) and the hold-buffer
+share summed over the modes (8.31% against 8%) open; the domain means
+lie within 25.2 ps at SS and 11.2 ps at FF. `make signoff` has not been
+timed from a clean checkout, and release 1.0 is not declared. Figures
+come from commit 417e5ca's flow (the later commits of this run add
+records and pending rows).
 
 ## RTL freeze
 
@@ -129,7 +131,7 @@ file hashes in `build/LEVEL/STAGE.manifest`).
 | `place` | `flow/place.tcl`, `flow/place_repair.tcl` | global placement; then, in a session of its own, scan chains stitched by location along bands (`flow/scan_stitch.tcl`), repair with a slew margin, at the top a buffer at every port and the clock multiplexers placed (`flow/place_top.tcl`), detailed placement |
 | `cts` | `flow/cts.tcl`, `flow/cts_balance.tcl`, `flow/hold_mode.tcl` | clock trees, setup and hold repair on propagated clocks; at the top a tap for each unit with a trunk from its clock multiplexer, trees under the taps, pair trunks to the tiles and an early branch for each line's SRAMs, balanced by script at the slow corner; then, at the top, hold repair under the func and shift constraints of sign-off, each in a session with the fast corner alone |
 | `route` | `flow/route.tcl` | global route (stops above the level's overflow limit), repair on its parasitics, detailed route |
-| `eco` | `flow/eco.tcl`, `flow/hold_mode.tcl`, `flow/eco_hold.tcl` | each level's last repairs on its extracted wires, in sessions: a buffer at every port (the tile; the top buffers its ports at placement), slew, setup and hold repair at both corners; at the top, hold under sign-off's func and shift constraints, each with the fast corner alone; then hold repair under the flow's constraints with the fast corner loaded alone, so that the port budgets' reference register is the one sign-off uses, and every signal wire removed and the design routed again from the incremental global route's guides |
+| `eco` | `flow/eco.tcl`, `flow/eco_clocks.tcl`, `flow/hold_mode.tcl`, `flow/eco_hold.tcl` | each level's last repairs on its extracted wires, in sessions: a buffer at every port (the tile; the top buffers its ports at placement), slew, setup and hold repair at both corners; at the top, its clocks on the same extraction (a buffer at the `clk` pin, the pair reset strings spread, a buffer at each tile's `rst_n` pin and a repeater on a long reset wire, every tap and pair trunk delayed to one mean at SS, each SRAM's clock buffer sized for its lead), then hold under sign-off's func and shift constraints, each with the fast corner alone; then hold repair under the flow's constraints with the fast corner loaded alone, so that the port budgets' reference register is the one sign-off uses, and every signal wire removed and the design routed again from the incremental global route's guides |
 | `final` | `flow/final.tcl` | fill, final database, netlist, DEF and extracted timing |
 | `gds` | Makefile | the DEF streamed with the cells' layouts by the flow's KLayout script |
 | `abstract` | `flow/abstract.tcl` | the tile's LEF and its Liberty views, one corner a session |
@@ -153,20 +155,23 @@ and expects it to fail (`make sim-checks-selftest`,
 | `ir-shift` | `scripts/ir_shift.tcl` | static IR drop in shift, clock gates open, scan flops toggling half the time |
 | `check` | `scripts/check_floorplan.tcl` | floorplan and scan targets, SRAMs inside their tile's notch |
 
-Last results (R22), on both levels' final databases and netlists
-(`make -k scan-shift reset-four-state bist-netlist layout-checks`,
-then `clock-trees` again on the top with the check's current version):
-scan shift passed through all 36 chains (44,678 flops in their
-described order; the tile alone 4,812), the four-state reset check and
-the BIST netlist check passed (clean march passes, SRAM 22 alone fails
-with the fault), `scan-enable-settle` passed (835.1 ps in the tile,
-3,487.3 ps across the top), `layout-figures` passed at both levels, and
-IR in shift passed (tile 0.053% VDD and 0.048% VSS, top 0.446% and
-0.467%). Two checks fail at the top: `clock-trees` (the domain means
-47.2 ps apart at SS, the SRAM leads, port registers up to 52.7 ps from
-their tree's mean) and `flat-timing` (setup in func and bist, hold at
-FF); both stand in `signoff/pending`. The tile's `clock-trees` passes
-(225.4 to 262.3 ps at SS, 129.6 to 161.8 ps at FF).
+Last results (R24's top with R22's tile), on both levels' final
+databases and netlists (`make -k scan-shift reset-four-state
+bist-netlist layout-checks SIM_THREADS=2 CHECK_JOBS=2`): scan shift
+passed through all 36 chains (44,678 flops in their described order;
+the tile alone 4,812), the four-state reset check and the BIST netlist
+check passed (clean march passes, SRAM 22 alone fails with the fault),
+`scan-enable-settle` passed (835.1 ps in the tile, 3,472.0 ps across
+the top), and IR in shift passed (tile 0.053% VDD and 0.048% VSS, top
+0.446% and 0.467%). Three checks fail at the top, each on one item:
+`layout-figures` (hold buffers 8.31% of cell area summed over the
+modes; func 7.92% and shift 0.65% pass), `clock-trees` (2 SRAM leads
+over 96 ps at SS; the domain means within 25.2 ps at SS and 11.2 ps at
+FF, every port register within 37.7 ps of its tree's mean) and
+`flat-timing` (hold -6.5 ps at FF in shift and capture on port paths
+into the tiles; func and bist pass). All three stand in
+`signoff/pending`. The tile's checks pass (`clock-trees` 225.4 to
+262.3 ps at SS, 129.6 to 161.8 ps at FF).
 
 The chain-order and BIST netlist checks were added after R15 and run on
 the final netlists of R12 (tile) and R15 (top). `scan-shift` passed:
@@ -199,28 +204,21 @@ through make and not in `make ci`.
 tile rebuilt from an empty folder on a new machine) ended in SIGNOFF
 PASS with 27 checks passed, with every figure equal to R20's.
 
-`signoff run signoff/phv_top.toml --record -j 9` on the routed top of
-R22 ended in SIGNOFF FAIL after 72 minutes: 23 checks passed (among
-them drc's rules, lvs, ir, routing, levels and goals); drc and sdc
-failed only on their pending rows, which had nothing left to cover and
-were taken out after the run; macros (the `tool:` row), slack, clocks
-and electrical stayed open on rows updated after the run. The run wrote
-`runs/signoff.csv`.
-
-The top's ECO (R22) was then judged by `signoff run signoff/phv_top.toml
---only slack,electrical,routing,clocks --out build/signoff_eco`, a run
-with no verdict: `slack` passed every item and failed only on its
-pending row, which was taken out; `electrical` left the `clk` port
-alone open. Its `routing` and `clocks` checks had not ended when this
-run's records were written, so their results on the ECO'd top are not
-known.
+`signoff run signoff/phv_top.toml --record -j 12` on the top of R24
+(R22's routed top through its ECO with the clock session) ended in
+SIGNOFF OPEN after 91 minutes: 28 checks passed, and macros alone was
+open, on its `tool:` row. The run wrote `runs/signoff.csv`. Before it,
+R22's ECO'd top had its full run (SIGNOFF OPEN, open on macros, clocks
+and electrical, each under its row) and R23's ended in SIGNOFF FAIL
+(slew at two new reset buffers, hold -1.0 ps at FF on 9 endpoints, and
+the clocks row with nothing left to cover); record R23 holds all three.
 
 The top's macro overlap check is not signed off: the sign-off command
 compares bounding boxes, so each SRAM in the notch of its L-shaped tile
 is reported as overlapping the tile. That item is a `tool:` row in
 `signoff/pending`, seen again with signoff 1.6d on the placement of
 R13, the clock-tree database of R14, the routed top of R15 and, tried
-again, the routed tops of R21 and R22, and
+again, the routed tops of R21, R22, R23 and R24, and
 `scripts/check_floorplan.tcl`, which holds every SRAM to its tile's L
 outline, stands in for it. The tile's LEF states the L as an OVERLAP
 obstruction, the standard way, but the kit's technology LEF has no
@@ -272,36 +270,41 @@ there in shift and capture (sign-off times it). The IR check in shift
 assumes a 16 um bump pad and the typical corner.
 
 The top's clock distribution of R17, rebuilt on the routed tile (R21,
-R22), reaches its five functional domains within 47.2 ps at SS and
-25.4 ps at FF once routed (R22), against 30 ps; its balance on the
-global route only reads the trees, since editing them inside the
-incremental route stopped the next repair (EST-0104) in R17. The
-comment in `flow/route.tcl` on the top's repair after global routing
-predates R17, which turned that repair on again. The clock-tree check
-judges the divider's clock stop at its clock gate (the gate's inputs
-other than the clock held at 0), since OpenSTA passes no edge through
-a gate enabled by a constant; it was seen to fail with `test_mode`
-held at 1 on the R22 top, by hand, and has no case in
+R22), is balanced by the tree stage on estimated wires and then again
+by the ECO's clock session (`flow/eco_clocks.tcl`, R23 and R24) on the
+ECO's first extraction: delay buffers ahead of each unit's tap and each
+pair trunk, each line's SRAM root delay and SRAM clock buffer sizes.
+The session counts a pair's tile registers as its tile pins plus a
+fixed mean insertion (`ECO_TILE_CLOCK_MEAN_PS`, 218.2 ps at SS, taken
+from R22's flat clock-tree check), which must be measured again when
+the tile changes. It moves the trees once: the reroute of every wire
+that follows moved the worst SRAM lead by 11 ps (94.0 ps in the session,
+105.4 ps in the own check, R24). It delays the pair trees 50 to 75 ps,
+and the port paths into the tiles then took 3,719 hold buffers at FF.
+The clock-tree check judges the divider's clock stop at its clock gate
+(the gate's inputs other than the clock held at 0), since OpenSTA passes
+no edge through a gate enabled by a constant; it was seen to fail with
+`test_mode` held at 1 on the R22 top, by hand, and has no case in
 `make layout-checks-selftest`, which runs on the tile alone.
 
 The tile's timing views hold scalar setup and hold values, taken at an
-ideal input transition. At the top, a pin behind a long wire sees a
-slow transition that the view does not price: flat timing (R22) reads
-setup -66.4 ps at SS from the pair reset register into tile 7's reset
-tree, 418 ps of it in the tile's `rst_n` port buffer, where the top's
-sign-off, timing the tile by its view, reads +64.2 ps. The top's
-sign-off slack is therefore optimistic on tile inputs with slow
-transitions until the views are written at the top's transitions.
+ideal input transition. At the top, a tile pin behind the top's slower
+edge needs more than the view says: flat timing (R24) reads hold -6.5
+ps at FF in shift on 715 port paths into the tiles' port registers,
+where the top's sign-off, timing the tile by its view, passes. In R22
+the same cause gave setup -66.4 ps into tile 7's reset, 418 ps of it in
+the tile's `rst_n` port buffer; the ECO now puts a buffer at each
+tile's `rst_n` pin and a repeater on the reset wire to tiles 6 and 7,
+and flat timing passes in func and bist. The views are not yet written
+at the top's transitions.
 
 The top's ECO stage repeats the hold rounds on extracted wires and
 removes every signal wire before its detailed route, as the tile's
 does. Rerouting only the changed nets was tried on the tile (R22) and
 left 851,501 violations at 70% of the router's first pass.
 
-`doc/signoff_summary.rst` holds R22's tile and R22's top before its ECO,
-from the one full sign-off run; the ECO'd top was judged by sign-off's
-`slack`, `electrical`, `routing` and `clocks` checks alone, which the
-summary script does not read. The figures of the
+`doc/signoff_summary.rst` holds R22's tile and R24's top, from their
+full sign-off runs. The figures of the
 top's IR drop in shift before R16 came from a bump reader that fed VDD
 at the VSS bumps too.
 
