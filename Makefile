@@ -69,19 +69,21 @@ include flow/checks_sim.mk flow/checks_layout.mk
 .PHONY: signoff
 
 # The tile's sign-off runs beside the top's flow: the top's detailed route
-# takes up to 25 GB at 8 threads, the tile's sign-off about 10 GB. Each step's
+# peaked at 13.6 GB at 10 threads in R22, the tile's sign-off takes about
+# 10 GB. Thread counts are pinned so that a run repeats. Each step's
 # start and end go to build/signoff_times.txt. A failed level stops the run;
 # a failed check is reported at the end.
-TOP_THREADS      ?= 8
-TILE_SIGNOFF_JOBS ?= 4
-TOP_SIGNOFF_JOBS  ?= 8
+TILE_THREADS     ?= 8
+TOP_THREADS      ?= 12
+TILE_SIGNOFF_JOBS ?= 3
+TOP_SIGNOFF_JOBS  ?= 12
 TIMES := build/signoff_times.txt
 stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(TIMES)
 
 signoff:
 	mkdir -p build && : > $(TIMES)
 	$(call stamp,start)
-	$(MAKE) LEVEL=phv_stage abstract gds
+	$(MAKE) LEVEL=phv_stage abstract gds NUM_THREADS=$(TILE_THREADS)
 	$(call stamp,phv_stage views and GDS done)
 	status=0; \
 	{ signoff run signoff/phv_stage.toml --record -j $(TILE_SIGNOFF_JOBS) > build/signoff_phv_stage.log 2>&1; \

@@ -18,6 +18,22 @@ if {$routed} {
     set ::clock_tree_built 1
 }
 read_constraints $::env(ABSTRACT_SDC)
+
+# The views are written at the clock pin's transition in the top, not at an
+# ideal edge. At an ideal edge the tile's first clock buffer is up to 10 ps
+# faster than behind the top's pair trunk, so the views gave the top port
+# registers' clocks that much early and hid hold misses on the top's ports
+# into the tiles (flat timing of R24's top: -6.5 ps at FF in shift, where the
+# top's sign-off on the views passed). R24's routed top, on sign-off's
+# parasitics, reads 18.1 to 20.1 ps at the tiles' clock pins at FF and 24.0
+# to 28.2 ps at SS; ABSTRACT_CLOCK_TRANSITION keeps a small margin above
+# both. Data pins stay at an ideal edge, which gives the shortest delay
+# inside the tile: the side that hold at the top reads. Setup into the tile
+# then reads short by what the top's slower data edges add; the own flat
+# timing across both levels times those paths with them.
+set clock_transition [dict get $::env(ABSTRACT_CLOCK_TRANSITION) $corner]
+set_input_transition $clock_transition [get_ports clk]
+utl::info FLW 174 "Clock pin transition of the $corner view: $clock_transition ps."
 set_parasitics
 if {$routed} {
     set_propagated_clock [all_clocks]
@@ -27,6 +43,115 @@ if {$routed} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+
+# ------------------------------------------------------------------------------
+# On-chip variation inside the tile, folded into the views' checks
+# ------------------------------------------------------------------------------
+
+# The view writer leaves out set_timing_derate (a view written with derates of
+# 0.90 and 1.10 holds the same values as one without), so a setup or hold
+# value at a data pin lacked the 5% on the tile's own clock tree and data path
+# that the top's derates give every other register: about 10 ps of hold at FF
+# behind a tile clock pin of some 150 ps, which the own flat timing found
+# (R24's top: -6.5 ps at FF in shift on port paths into the tiles, where the
+# top's sign-off on the views passed). The top derates the tile's clock-to-
+# output arcs itself, as the delays of a cell.
+#
+# A check value is the capture edge less the data pin's worst slack, less its
+# arrival, so with the pin's arrival fixed the derates move it by what they
+# take from that slack. Each
+# value of the view is moved by the difference between the pin's worst slack
+# with the derates and without, paths to output ports left out.
+proc input_slacks {} {
+    set slacks {}
+    foreach port [get_ports -filter "direction==input"] {
+        foreach key {max_rise max_fall min_rise min_fall} {
+            dict set slacks [get_full_name $port] $key [get_property $port slack_$key]
+        }
+    }
+    return $slacks
+}
+
+proc fold_derates {lib} {
+    # The budgets' input delays hang on the clock pins of the tile's own port
+    # registers, whose arrival the derates move too: each data pin gets a
+    # fixed arrival instead, so that only the paths behind the pin move.
+    set clocks [all_clocks]
+    if {[llength $clocks] != 1} {
+        utl::error FLW 181 "The fold of the derates expects one clock in the views' constraints, not [llength $clocks]."
+    }
+    set clock_source [get_full_name [get_property $clocks sources]]
+    set inputs [get_ports -filter "direction==input"]
+    unset_input_delay $inputs
+    foreach port $inputs {
+        if {[get_full_name $port] ne $clock_source} {
+            set_input_delay 0 -clock $clocks $port
+        }
+    }
+    set_false_path -to [all_outputs]
+    set derated [input_slacks]
+    unset_timing_derate
+    set nominal [input_slacks]
+
+    set in [open $lib r]
+    set lines [split [read $in] "\n"]
+    close $in
+    set pin ""
+    set type ""
+    set moved 0
+    set shifts {}
+    set out {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+            set pin $name
+            set type ""
+        } elseif {[regexp {timing_type : (\w+);} $line -> name]} {
+            set type $name
+        } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
+            set check ""
+            if {[regexp {^(setup|recovery)_} $type]} {
+                set check max
+            } elseif {[regexp {^(hold|removal)_} $type]} {
+                set check min
+            }
+            if {$check eq ""} {
+                utl::error FLW 175 "$lib: a $type check at $pin, which the fold of the derates does not know."
+            }
+            set edge_key ${check}_$edge
+        } elseif {[regexp {^(\s*)values\("([-0-9.eE+]+)"\);\s*$} $line -> indent value] && [info exists edge_key]} {
+            if {![dict exists $derated $pin]} {
+                utl::error FLW 176 "$lib: no slack found for the checked pin $pin."
+            }
+            set with    [dict get $derated $pin $edge_key]
+            set without [dict get $nominal $pin $edge_key]
+            if {![string is double -strict $with] || ![string is double -strict $without] \
+                    || abs($with) > 1e6 || abs($without) > 1e6} {
+                utl::error FLW 177 "$lib: $pin has no finite $edge_key slack ($without, $with)."
+            }
+            set shift [expr {$without - $with}]
+            if {$shift < -0.5 || $shift > 60.0} {
+                utl::error FLW 178 "$lib: the derates move $pin $edge_key by $shift ps."
+            }
+            lappend shifts $shift
+            set line [format {%svalues("%.5f");} $indent [expr {$value + $shift}]]
+            incr moved
+            unset edge_key
+        }
+        lappend out $line
+    }
+    set checks [regexp -all {_constraint\(scalar\)} [join $lines "\n"]]
+    if {$moved == 0 || $moved != $checks} {
+        utl::error FLW 179 "$lib: $moved of $checks check values moved for the derates."
+    }
+    set out_file [open $lib w]
+    puts -nonewline $out_file [join $out "\n"]
+    close $out_file
+    set shifts [lsort -real $shifts]
+    utl::info FLW 180 [format "%s: %d check values moved for the tile's derates, by %.2f to %.2f ps (median %.2f)." \
+        [file tail $lib] $moved [lindex $shifts 0] [lindex $shifts end] [lindex $shifts [expr {[llength $shifts] / 2}]]]
+}
+
+fold_derates $build/${design}_$corner.lib
 
 # ------------------------------------------------------------------------------
 # LEF with the notch free

@@ -110,3 +110,6 @@ GDS_ALLOW_EMPTY  =
 ABSTRACT_SOURCE  = final
 ABSTRACT_CORNERS = slow fast typ
 ABSTRACT_SDC     = constraints/phv_stage/views.sdc
+# Transition at the clock pin, in ps, that the top's pair trunks give at each
+# corner (see flow/abstract.tcl)
+ABSTRACT_CLOCK_TRANSITION = slow 30 typ 25 fast 22
