@@ -70,13 +70,17 @@ include flow/checks_sim.mk flow/checks_layout.mk
 
 # The tile's sign-off runs beside the top's flow: the top's detailed route
 # peaked at 13.6 GB at 10 threads in R22, the tile's sign-off takes about
-# 10 GB. Thread counts are pinned so that a run repeats. Each step's
-# start and end go to build/signoff_times.txt. A failed level stops the run;
-# a failed check is reported at the end.
+# 10 GB. Thread counts are pinned so that a run repeats. The own simulations
+# read the flow's final netlists and run beside the top's sign-off; the own
+# layout checks read sign-off's netlists and parasitics, so they follow it.
+# Each step's end goes to build/signoff_times.txt. A failed tile flow stops
+# the run; any other failure is reported at the end.
 TILE_THREADS     ?= 8
 TOP_THREADS      ?= 12
 TILE_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS  ?= 12
+SIM_CHECK_THREADS ?= 3
+LAYOUT_CHECK_JOBS ?= 8
 TIMES := build/signoff_times.txt
 stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(TIMES)
 
@@ -93,10 +97,15 @@ signoff:
 	$(call stamp,phv_top GDS done); \
 	wait $$tile; cat build/signoff_phv_stage.log; \
 	[ "$$(cat build/signoff_phv_stage.status)" = 0 ] || status=1; \
-	signoff run signoff/phv_top.toml --record -j $(TOP_SIGNOFF_JOBS) || status=1; \
-	$(call stamp,phv_top sign-off done); \
-	$(MAKE) -k scan-shift reset-four-state bist-netlist layout-checks || status=1; \
-	$(call stamp,own checks done); \
+	{ signoff run signoff/phv_top.toml --record -j $(TOP_SIGNOFF_JOBS) > build/signoff_phv_top.log 2>&1; \
+	  echo $$? > build/signoff_phv_top.status; $(call stamp,phv_top sign-off done); } & \
+	top=$$!; \
+	$(MAKE) -k scan-shift reset-four-state bist-netlist SIM_THREADS=$(SIM_CHECK_THREADS) || status=1; \
+	$(call stamp,own simulations done); \
+	wait $$top; cat build/signoff_phv_top.log; \
+	[ "$$(cat build/signoff_phv_top.status)" = 0 ] || status=1; \
+	$(MAKE) -k layout-checks CHECK_JOBS=$(LAYOUT_CHECK_JOBS) || status=1; \
+	$(call stamp,own layout checks done); \
 	exit $$status
 
 else
@@ -171,7 +180,10 @@ endef
 openroad_run = mkdir -p $(LOG_DIR) && \
 	$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
 
-OPENROAD_COMMON := flow/common.tcl
+# Every OpenROAD stage reads the macros' views, so their content is an input of
+# each: a tile view written again must place, route and repair the top again,
+# even where the floorplan it gives is the same as before
+OPENROAD_COMMON := flow/common.tcl $(FLOORPLAN_TILE_LEF) $(FLOORPLAN_TILE_LIBS)
 
 # ------------------------------------------------------------------------------
 # Synthesis
