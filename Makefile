@@ -297,11 +297,15 @@ ECO_INPUTS := $(BUILD_DIR)/route.odb $(OPENROAD_COMMON) flow/eco.tcl flow/eco_pr
 $(BUILD_DIR)/eco.manifest: FORCE $(BUILD_DIR)/route.odb
 	$(call manifest,ECO,$(ECO_INPUTS))
 
+# ECO_HOLD_BUFFER_PERCENT, where a level sets it, replaces the tree stage's
+# limit on hold buffers in the ECO's sessions
+ECO_BUFFER_LIMIT = export CTS_HOLD_BUFFER_PERCENT=$(or $(ECO_HOLD_BUFFER_PERCENT),$(CTS_HOLD_BUFFER_PERCENT)) &&
+
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.manifest | $(KIT_FILES)
-	$(call openroad_run,flow/eco.tcl,eco)
+	$(ECO_BUFFER_LIMIT) $(call openroad_run,flow/eco.tcl,eco)
 	$(if $(filter 1,$(ECO_CLOCKS)),$(call openroad_run,flow/eco_clocks.tcl,eco_clocks))
-	$(call hold_modes,eco_repair,$(ECO_HOLD_MODES),$(ECO_HOLD_CORNER),$(ECO_HOLD_MARGIN))
-	$(call openroad_run,flow/eco_hold.tcl,eco_hold)
+	$(ECO_BUFFER_LIMIT) $(call hold_modes,eco_repair,$(ECO_HOLD_MODES),$(ECO_HOLD_CORNER),$(ECO_HOLD_MARGIN))
+	$(ECO_BUFFER_LIMIT) $(call openroad_run,flow/eco_hold.tcl,eco_hold)
 
 eco: $(BUILD_DIR)/eco.odb
 

@@ -152,6 +152,10 @@ ECO_SLEW_MARGIN   = 20
 ECO_HOLD_CORNER   = fast
 ECO_HOLD_MODES    = func shift
 ECO_BUFFER_PORTS  = 0
+# The tree stage's limit of 8% of the instances stopped the ECO's hold round
+# in func at FF after 3,725 buffers with -14.3 ps left (R25: the tile views
+# with the tile's own derates ask about 10 ps more at each port register)
+ECO_HOLD_BUFFER_PERCENT = 16
 
 # Clocks on the extracted wires after the first repair session
 # (flow/eco_clocks.tcl): the clk pin's buffer, the pair reset strings spread,
