@@ -376,9 +376,10 @@ proc private_delays {unit head} {
     return $found
 }
 
-# The latest group gives up its own delay buffers while it stays the latest
-# by more than the tolerance: the tree stage added them on estimated wires
-# and in steps of 40 to 50 ps, where a buffer drove a whole trunk segment
+# The latest group's own delay buffers take the trunk buffer's size, one at a
+# time, while it stays the latest by more than the tolerance: the tree stage
+# added them on estimated wires and in steps of 40 to 50 ps, where a buffer
+# drove a whole trunk segment
 set tolerance $::env(CTS_BALANCE_TOLERANCE)
 for {set round 0} {$round < 8} {incr round} {
     set ranked [lsort -real -decreasing -index 1 [lmap name [dict keys $groups] \
@@ -388,20 +389,32 @@ for {set round 0} {$round < 8} {incr round} {
     if {$latest_mean - $next_mean <= $tolerance || [string match pair* $latest]} {
         break
     }
-    set delays [private_delays $latest [lindex [dict get $groups $latest] 0]]
+    # Each delay buffer takes the trunk's own size in place, keeping its nets
+    # and their extracted wires: removing one joined its driver to the far
+    # net, whose extracted values then began at the buffer's place, and the
+    # wire between them counted as nothing (R25: egress band 2 read 99.7 ps
+    # earlier after one BUFx4 went, was delayed again by three buffers on
+    # that reading, and routed about 40 ps late at FF, which left hold -11.6
+    # ps on the egress copy from band 1 into band 2 at sign-off)
+    set delays {}
+    foreach inst [private_delays $latest [lindex [dict get $groups $latest] 0]] {
+        if {[[$inst getMaster] getName] ne $::env(CTS_TRUNK_BUFFER)} {
+            lappend delays $inst
+        }
+    }
     if {[llength $delays] == 0} {
         break
     }
     if {$dry} {
-        say_balance lines [format "%s: %.1f ps, %.1f ps after the next; would lose %s" $latest $latest_mean \
+        say_balance lines [format "%s: %.1f ps, %.1f ps after the next; would resize %s" $latest $latest_mean \
             [expr {$latest_mean - $next_mean}] [[lindex $delays end] getName]]
         break
     }
     set name [[lindex $delays end] getName]
-    remove_root_buffer [lindex $delays end]
+    [lindex $delays end] swapMaster [find_master $::env(CTS_TRUNK_BUFFER)]
     timing_refresh
-    say_balance lines [format "%s: %.1f ps, %.1f ps after the next; %s removed, now %.1f ps" $latest $latest_mean \
-        [expr {$latest_mean - $next_mean}] $name [group_mean [dict get $groups $latest] slow]]
+    say_balance lines [format "%s: %.1f ps, %.1f ps after the next; %s to %s, now %.1f ps" $latest $latest_mean \
+        [expr {$latest_mean - $next_mean}] $name $::env(CTS_TRUNK_BUFFER) [group_mean [dict get $groups $latest] slow]]
 }
 
 set target 0.0
