@@ -308,7 +308,13 @@ sign-off extracts every corner with the kit's one set of rules
 (``rcx_patterns.rules``), so the corners differ only in their Liberty
 views. The top's timing model holds the functional clocks with
 ``scan_enable`` free and ``test_mode`` low, and the tile's holds every
-mode's arcs.
+mode's arcs. The tile's views are written at the clock pin's transition
+in the top (22 ps at FF, 25 ps at TT, 30 ps at SS) and with the tile's
+own on-chip variation (derates 0.95 and 1.05 on cells and wires) folded
+into every setup and hold value, since the view writer leaves the
+derates out; data pins are taken at an ideal edge (``flow/abstract.tcl``;
+run record R25). The top's derates then apply to the tile's
+clock-to-output arcs as to any cell's.
 
 12 SRAM Model
 =============

@@ -95,10 +95,77 @@ SS and hold -11.6 ps at FF on 10 endpoints of the egress copy from
 band 1 into band 2. The ECO's router left one M3 spacing violation
 between ``u_stage1`` and net ``line_data_1[31]`` at (216.25, 27.64).
 
+Sign-off's slack and electrical checks on R25 (``signoff run
+signoff/phv_top.toml --only slack,electrical -j 3 --out
+build/signoff_r25``, 25 min)::
+
+    PASS  electrical   25 of 25 items passed, 1495 s
+    FAIL  slack        76 of 84 items passed, 1496 s
+          fail hold/func/FF: -0.01164 ns (at least 0), u_egress.copy_data_q[660]$_DFF_P_/QN to
+               u_egress.copy_data_q[916]$_DFF_P_/D; 37 of 21414 endpoints miss, by 0.1776 ns in all
+          (the same path at TT by -2.5 ps, and in bist, shift and capture alike)
+    figures: period_ns=0.943 setup_slack_ns=0.0037 hold_slack_ns=-0.01164
+
+Every port path into the tiles met hold on the new views; the misses
+are the egress copy alone. On the worst path the launch register of
+band 1 takes its clock at 328.3 ps and the capture register of band 2
+at 406.2 ps (FF, early and late derates), through three delay buffers
+that the clock session had put ahead of band 2's tap. The session had
+first removed the tree stage's delay buffer ``clkdelay_130`` inside
+band 2's chain, and band 2 then read 99.7 ps earlier (620.8 to 521.1 ps
+at SS), about four times what one BUFx4 delays: removing the buffer
+joined its driver to the far net, whose extracted values began at the
+buffer's place, so the wire between the two counted as nothing. The
+three buffers added on that reading made band 2 late once routed.
+
 R26
 ===
 
-R26_PLACEHOLDER
+The ECO run again from R25's routed database with hold buffers allowed
+up to 16% of the instances in the ECO's sessions (``ECO_HOLD_BUFFER_PERCENT``,
+commit 65018f9), 38 min at 12 threads. The hold round in func at FF
+went from -34.0 ps to +8.0 ps with 6,990 buffers; shift +3.6 ps before,
+161 buffers. The router left 0 violations after 32 iterations (26 min).
+The flow's report: setup +7.3 ps at SS, hold -11.9 ps at FF on the
+same egress copy paths, since the clock session was R25's; the limit
+changed where the buffers went, not the cause. The own
+``layout-figures`` on R26's final database: hold buffers 11.11% of cell
+area in func (9,429 BUFx2 in all, 7,642 of them on paths to tile pins)
+and 0.44% in shift.
+
+R27
+===
+
+The clock session gives the latest group's own delay buffers the trunk
+buffer's size in place instead of removing them, so every net keeps its
+extracted wire (commit d392d18). ECO from R25's routed database, 40 min
+at 12 threads: ``u_egress_2: 620.8 ps, 19.0 ps after the next;
+clkdelay_130 to BUFx12f_ASAP7_75t_L, now 587.9 ps`` (33 ps, where the
+removal had read 99.7); band 2 then took one delay buffer instead of
+three (608.3 ps at SS and 388.4 ps at FF in the session). Hold in func
+at FF -33.8 ps before, 6,900 buffers, +8.0 ps after; shift 161 buffers;
+0 router violations after 29 iterations (29 min). Final: 53,579 cells,
+6,205.8 um2, 16.0% of the rows; the flow's report reads setup +0.9 ps
+at SS and hold +8.0 ps at FF, TNS 0.
+
+Sign-off's slack, electrical, DRC and LVS checks on R27's final
+database (``signoff run signoff/phv_top.toml --only
+slack,electrical,drc,lvs -j 12``)::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        84 of 84 items passed
+    figures: setup_slack_ns=0.000908 hold_slack_ns=0.004856
+    SIGNOFF PARTIAL
+
+Setup is met by 0.9 ps at SS and hold by 4.9 ps at FF in every mode.
+The own ``layout-figures`` on R27's final database: hold buffers 11.02%
+of cell area in func and 0.43% in shift (11.43% over the modes), both
+the func share and the sum above the specification's 8%; SLVT 2.9% of
+cell area; chains of 1,545 and 1,546 flops; 16.0% of the rows used.
+The other own layout checks and the full sign-off were not run on R27;
+R28 is the same commit run from a clean checkout by ``make signoff``.
 
 Stage times and make signoff
 ============================

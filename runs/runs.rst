@@ -38,6 +38,9 @@ R22    phv_top     final      +64.2       0            -14.5     0         0    
 R22    phv_top     eco        +34.5       0            +4.9      0         0      5,743
 R23    phv_top     eco        +37.0       0            -1.0      0         0      5,948
 R24    phv_top     eco        +37.1       0            +2.6      0         0      5,999
+R25    phv_top     eco        +3.7        0            -11.6     0         1      6,199
+R26    phv_top     eco        +7.3        0            -11.9     0         0      -
+R27    phv_top     eco        +0.9        0            +4.9      0         0      6,206
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
@@ -87,3 +90,14 @@ hold at FF by 1.0 ps on 9 endpoints. R24 adds a repeater on the long
 reset wire and an 8 ps hold margin: SIGNOFF OPEN, with every check
 passing but the macro overlap's ``tool:`` row (record R23 holds
 both, and the full sign-off of R22's ECO'd top, SIGNOFF OPEN).
+
+R25 is the top rebuilt from its floorplan on the tile views written at
+the top's clock-pin transition with the tile's derates folded in, at 12
+threads (2 h 08 min from floorplan to GDS); sign-off's slack check failed
+hold at FF by 11.6 ps on the egress copy, where the ECO's clock session
+had removed a delay buffer and read band 2 on a wire that no longer
+counted, and its router left one violation. R26 is its ECO again with
+hold buffers allowed to 16% of the instances (the flow's figures; its
+cell area was not recorded). R27 is the ECO again with the clock session
+resizing that buffer in place: sign-off's slack, electrical, DRC and LVS
+checks pass (record R25 holds all three).

@@ -287,16 +287,21 @@ no edge through a gate enabled by a constant; it was seen to fail with
 `test_mode` held at 1 on the R22 top, by hand, and has no case in
 `make layout-checks-selftest`, which runs on the tile alone.
 
-The tile's timing views hold scalar setup and hold values, taken at an
-ideal input transition. At the top, a tile pin behind the top's slower
-edge needs more than the view says: flat timing (R24) reads hold -6.5
-ps at FF in shift on 715 port paths into the tiles' port registers,
-where the top's sign-off, timing the tile by its view, passes. In R22
-the same cause gave setup -66.4 ps into tile 7's reset, 418 ps of it in
-the tile's `rst_n` port buffer; the ECO now puts a buffer at each
-tile's `rst_n` pin and a repeater on the reset wire to tiles 6 and 7,
-and flat timing passes in func and bist. The views are not yet written
-at the top's transitions.
+The tile's timing views hold scalar setup and hold values. Until R24
+they were taken at an ideal clock edge and without the tile's derates,
+which the view writer leaves out: flat timing (R24) read hold -6.5 ps
+at FF in shift on 715 port paths into the tiles' port registers, where
+the top's sign-off, timing the tile by its view, passed. Since R25 the
+views are written at the top's clock-pin transition with the tile's
+derates folded into every check (`flow/abstract.tcl`): R24's routed top
+timed on them reads hold -3.35 ps in func and -9.57 ps in shift at FF,
+a few ps more than flat timing (+2.6 and -6.5 ps), since the data pins
+stay at an ideal edge and the clock pin's slew has a margin. The fold
+moves each value by the change of its pin's worst slack, so it counts
+the worst path of a pin, not each path's own derate. In R22 the ideal
+edge also gave setup -66.4 ps into tile 7's reset, 418 ps of it in the
+tile's `rst_n` port buffer; the ECO now puts a buffer at each tile's
+`rst_n` pin and a repeater on the reset wire to tiles 6 and 7.
 
 The top's ECO stage repeats the hold rounds on extracted wires and
 removes every signal wire before its detailed route, as the tile's
