@@ -301,11 +301,16 @@ $(BUILD_DIR)/eco.manifest: FORCE $(BUILD_DIR)/route.odb
 # limit on hold buffers in the ECO's sessions
 ECO_BUFFER_LIMIT = export CTS_HOLD_BUFFER_PERCENT=$(or $(ECO_HOLD_BUFFER_PERCENT),$(CTS_HOLD_BUFFER_PERCENT)) &&
 
+# ECO_HOLD_DONT_USE, where a level sets it, replaces DONT_USE in the ECO's
+# hold sessions after its first, so that a level can leave its hold buffers
+# to the kit's delay cells there
+ECO_HOLD_CELLS = $(if $(ECO_HOLD_DONT_USE),export DONT_USE='$(ECO_HOLD_DONT_USE)' &&)
+
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.manifest | $(KIT_FILES)
 	$(ECO_BUFFER_LIMIT) $(call openroad_run,flow/eco.tcl,eco)
 	$(if $(filter 1,$(ECO_CLOCKS)),$(call openroad_run,flow/eco_clocks.tcl,eco_clocks))
-	$(ECO_BUFFER_LIMIT) $(call hold_modes,eco_repair,$(ECO_HOLD_MODES),$(ECO_HOLD_CORNER),$(ECO_HOLD_MARGIN))
-	$(ECO_BUFFER_LIMIT) $(call openroad_run,flow/eco_hold.tcl,eco_hold)
+	$(ECO_BUFFER_LIMIT) $(ECO_HOLD_CELLS) $(call hold_modes,eco_repair,$(ECO_HOLD_MODES),$(ECO_HOLD_CORNER),$(ECO_HOLD_MARGIN))
+	$(ECO_BUFFER_LIMIT) $(ECO_HOLD_CELLS) $(call openroad_run,flow/eco_hold.tcl,eco_hold)
 
 eco: $(BUILD_DIR)/eco.odb
 

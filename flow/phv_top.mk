@@ -156,6 +156,21 @@ ECO_BUFFER_PORTS  = 0
 # in func at FF after 3,725 buffers with -14.3 ps left (R25: the tile views
 # with the tile's own derates ask about 10 ps more at each port register)
 ECO_HOLD_BUFFER_PERCENT = 16
+# With ECO_HOLD_DELAY_CELLS = 1, hold buffers in the ECO's hold sessions
+# after the first are the kit's HB4xp67 delay cells, which the platform's
+# *xp* bars: about 35 ps at FF for 0.102 um2, against 12 ps for BUFx2's
+# 0.073 um2 (the kit's fast Liberty at 10 ps input transition and 1.44 fF).
+# With BUFx2, R28's ECO took 6,900 buffers for 2,410 endpoints in func at
+# FF and func's hold buffers came to 11.0% of cell area against the
+# specification's 8%; with the delay cell, 2,411 for the same endpoints
+# and 6.87% (R29, on R28's routed top, 8 threads). The other buffers are
+# barred there, so that the hold repair takes the delay cell; every other
+# *xp* cell stays barred. Off by default: R29's sign-off passed slack and
+# failed slew by 0.4 ps at one pin of a scan net in the ingress after the
+# reroute of every wire, and make signoff has not run with it.
+ECO_HOLD_DELAY_CELLS ?= 0
+ECO_HOLD_DONT_USE = $(if $(filter 1,$(ECO_HOLD_DELAY_CELLS)),*x1p*_ASAP7* *xp33* *xp25* *xp5* *xp2_* *xp75* *31xp67* \
+	INVxp67* NAND2xp67* NOR2xp67* HB1xp67* HB2xp67* HB3xp67* HB4xp67_ASAP7_75t_SL BUF* SDF* ICG* DFFHQx4* DFFLQx4*)
 
 # Clocks on the extracted wires after the first repair session
 # (flow/eco_clocks.tcl): the clk pin's buffer, the pair reset strings spread,
