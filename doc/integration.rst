@@ -7,8 +7,9 @@ in one row, 32 delay-line SRAMs in the tiles' notches, and the top's own
 ingress, egress, scheduler, BIST and TAP logic. It is delivered as GDS,
 LEF, Liberty, netlists, SPEF and SDC, built by ``make handoff`` from the
 final databases. The figures below come from the final databases of run
-R22 (the tile, whose figures equal R20's) and run R24 (the top: R22's
-routed top through its ECO), except where a section names an older run.
+R28 (``make signoff`` from a clean checkout of release 1.0, commit
+d392d18; the tile's figures equal R20's and R22's), except where a
+section names an older run.
 The tile is signed off and the top is not; section 13 lists every
 known miss.
 
@@ -122,9 +123,9 @@ for run R21 (the grid of R22 is the same). Sign-off's IR analysis and the own sh
 points every 2 um of strap under an assumed 16 um pad at each bump, so a
 different bump map or pad must be analysed again. The static drop budget of
 the requirements is 3% per rail at 1.25 times the workload's power, of
-which the top takes 1.8% and the tile 0.6%. The block's power is 454.7
-mW in the sustained workload at TT and 93.2 mW in scan shift (run R24).
-The measured drops (1.25% VDD and 1.34% VSS in the workload, run R24)
+which the top takes 1.8% and the tile 0.6%. The block's power is 455.7
+mW in the sustained workload at TT and 93.3 mW in scan shift (run R28).
+The measured drops (1.248% VDD and 1.335% VSS in the workload, run R28)
 are in the sign-off summary.
 
 5 Clocks
@@ -154,19 +155,19 @@ shift, capture  tester (divider)   12.5   9.2    7.2
 =============== ================== ====== ====== ======
 
 The insertion delay of each functional tree, from the own clock-tree
-check of the routed top of run R24, is given below. The trees are meant
-to lie within 30 ps of one another; they lie 25.2 ps apart at SS and
-11.2 ps at FF (run R22, before the ECO balanced them on extracted wires:
+check of the routed top of run R28, is given below. The trees are meant
+to lie within 30 ps of one another; they lie 17.2 ps apart at SS and
+16.8 ps at FF (run R22, before the ECO balanced them on extracted wires:
 47.2 and 25.4 ps).
 
 ===================================== =============== ===============
 Tree                                  Mean at SS (ps) Mean at FF (ps)
 ===================================== =============== ===============
-top registers                         604.2           374.6
-tiles 0 and 1                         614.9           384.9
-tiles 2 and 3                         589.8           373.8
-tiles 4 and 5                         598.5           373.7
-tiles 6 and 7                         609.0           381.7
+top registers                         616.5           381.1
+tiles 0 and 1                         617.3           386.8
+tiles 2 and 3                         633.7           398.0
+tiles 4 and 5                         616.6           383.1
+tiles 6 and 7                         631.6           394.2
 ===================================== =============== ===============
 
 6 Port Budgets
@@ -333,26 +334,27 @@ before chip sign-off.
 13 Known Misses
 ===============
 
-The tile is signed off (runs R20 and R22, SIGNOFF PASS). The top is not:
-its sign-off run of R24 (SIGNOFF OPEN, the macro overlap alone) and the project's own checks on it
-leave the misses below, which stand in the project's pending list.
+The tile is signed off (runs R20, R22 and R28, SIGNOFF PASS). The top is
+not: its sign-off run of R28 (SIGNOFF OPEN, the macro overlap alone) and
+the project's own checks on it leave the misses below, which stand in
+the project's pending list.
 
 ================================ =====================================================================
 Miss                             Figure and cause
 ================================ =====================================================================
 macro overlap                    sign-off compares bounding boxes, so each SRAM in a notch reads
                                  as overlapping its tile; the project's floorplan check holds every
-                                 SRAM to its tile's L instead (a ``tool:`` row, tried again on R23
-                                 and R24)
-flat timing                      the own flat timing of both levels fails in shift and capture:
-                                 hold -6.5 ps at FF over 715 port paths into the tiles' port
-                                 registers, which the top's sign-off passes; the tile's timing
-                                 views hold scalar values taken at an ideal input transition.
-                                 func and bist pass at SS and FF
-SRAM clock lead                  2 of the 32 SRAMs lead their write registers by more than 96 ps
-                                 at SS (98.5 and 105.4 ps; FF 30.1 to 48.5 ps, a pass)
-hold-buffer share                8.31% of cell area summed over the modes; func alone 7.92% and
-                                 shift 0.65%, each under the 8% that the specification sets per mode
-make signoff time                not yet run as one command from a clean checkout; its steps
-                                 take about 4 h 50 min by the figures of R22 to R24
+                                 SRAM to its tile's L instead (a ``tool:`` row, tried again on R23,
+                                 R24, R28 and R29)
+flat timing                      the own flat timing of both levels fails setup at SS in func and
+                                 bist: -5.8 ps over 12 paths from the top's reset register into
+                                 tile 0's synchronous reset, which the top's sign-off reads as
+                                 +0.9 ps; the tile's views take the data pins at an ideal edge.
+                                 Hold passes in every mode at SS and FF
+SRAM clock lead                  50.6 to 102.4 ps at SS (u_line1 over 96) and 20.6 to 49.1 ps at
+                                 FF (u_line5 under 24), against 60 +- 36 ps
+hold-buffer share                11.02% of cell area in func and 11.43% over the modes against 8%;
+                                 the kit's delay cells as hold buffers gave 6.87% (run R29, an
+                                 option off by default, whose sign-off failed slew by 0.4 ps at
+                                 one pin)
 ================================ =====================================================================

@@ -41,6 +41,9 @@ R24    phv_top     eco        +37.1       0            +2.6      0         0    
 R25    phv_top     eco        +3.7        0            -11.6     0         1      6,199
 R26    phv_top     eco        +7.3        0            -11.9     0         0      -
 R27    phv_top     eco        +0.9        0            +4.9      0         0      6,206
+R28    phv_stage   final      +41.9       0            +0.4      0         0      4,172
+R28    phv_top     eco        +0.9        0            +4.9      0         0      6,206
+R29    phv_top     eco        +10.3       0            +7.3      0         0      5,937
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
@@ -101,3 +104,12 @@ hold buffers allowed to 16% of the instances (the flow's figures; its
 cell area was not recorded). R27 is the ECO again with the clock session
 resizing that buffer in place: sign-off's slack, electrical, DRC and LVS
 checks pass (record R25 holds all three).
+
+R28 is ``make signoff`` from a clean checkout of commit d392d18 on an
+empty build folder, 4 h 35 min: the tile SIGNOFF PASS and the top
+SIGNOFF OPEN on the macro overlap's ``tool:`` row alone, every figure
+equal to R27's; the own checks fail on the top's hold-buffer share,
+SRAM clock leads and flat setup into tile 0's reset. It is release
+1.0's run. R29 is R28's routed top through the ECO with the kit's delay
+cells as hold buffers: the hold-buffer share passes (6.87% in func),
+sign-off fails slew by 0.4 ps at one pin (record R28 holds both).

@@ -12,20 +12,23 @@ IEEE 1149.1 TAP and the staggered shift clocks.
 
 ![Routed top](runs/img/phv_top_final.png)
 
-The design is **not signed off** as a whole. The tile is signed off:
-`signoff run signoff/phv_stage.toml` gives SIGNOFF PASS in its four
-modes (runs R20 and R22, with the same figures). The top (run R24: R22's
-routed top through an ECO that buffers the `clk` pin, balances the
-clock trees on extracted wires and repairs hold under each sign-off
-mode) gives SIGNOFF OPEN (28 checks passed), where every check passes but the macro
+The design is **not signed off** as a whole. Release 1.0 is commit
+d392d18, built by run R28: `make signoff` from a clean checkout of that
+commit on an empty build folder, 4 h 35 min on 15 cores, then
+`make handoff` (about 10 min). The tile is signed off: SIGNOFF PASS in
+its four modes (R28, with the figures of R20 and R22). The top gives
+SIGNOFF OPEN (27 checks passed), where every check passes but the macro
 overlap, which stands under its `tool:` row: sign-off compares bounding
 boxes, and each SRAM in a tile's notch reads as overlapping that tile.
-Open besides, by the project's own checks: flat timing across both
-levels (hold at FF in shift on port paths into the tiles, which the
-tile's timing views do not show), the SRAM clock lead at SS (2 of 32
-SRAMs), the hold-buffer share summed over the modes (8.31%; each mode
-alone is under 8%), and `make signoff` untimed from a clean checkout,
-all listed in `signoff/pending`.
+Open besides, by the project's own checks on R28: the hold-buffer share
+in func (11.02% against 8%), the SRAM clock lead (50.6 to 102.4 ps at SS
+and 20.6 to 49.1 ps at FF against 60 +- 36 ps) and flat setup at SS
+(-5.8 ps on 12 paths into tile 0's reset, where the top's sign-off reads
++0.9 ps), all listed in `signoff/pending`. The figures below come from
+R28 unless a row names another run. After the release, the top's ECO
+can take the kit's delay cells as hold buffers (`ECO_HOLD_DELAY_CELLS`,
+off by default): on R28's routed top (R29) that brought the func share
+to 6.87% and failed sign-off's slew limit by 0.4 ps at one pin.
 
 ## Targets and results
 
@@ -36,45 +39,46 @@ Each figure names the run behind it (records in `runs/`).
 | Throughput | 1 vector per cycle | 1.000 | bench `+test=workload` |
 | Tile cells (planned, then corrected) | 25,000 planned; 50,000 ceiling | 24,296 after synthesis | R03 |
 | Top cells of its own | 18,000 planned; 36,000 ceiling | 21,560 after synthesis | R08 |
-| Tile outline (die area) | 9,900 to 10,200 um2 | 10,044 um2 (118.098 x 85.050 um) | R22 sign-off (R20 the same) |
-| Tile setup WNS / TNS, func and bist, SS / FF | 0 | +41.9 ps / 0; +261.2 ps at FF | R22 sign-off (R20 the same) |
-| Tile setup WNS, shift and capture, SS / FF | 0 | +932.3 ps / +1,061.4 ps | R22 sign-off (R20 the same) |
-| Tile hold WNS, every mode, SS / FF | 0 | +21.5 ps / +0.4 ps, TNS 0 | R22 sign-off (R20 the same) |
-| Tile max slew, capacitance, port buffers | 0.32 ns; a buffer at every port | pass | R22 sign-off (R20 the same) |
-| Tile DRC / LVS | clean | pass / pass | R22 sign-off (R20 the same) |
-| Tile utilization over the L rows | 52%, one point either way | 53.0% with taps | R22, `layout-figures` (R20 the same) |
-| Tile static IR drop, workload | 0.6% | 0.403% VDD, 0.388% VSS | R22 sign-off (R20 the same) |
-| Tile static IR drop, shift | 0.6% | 0.053% VDD, 0.048% VSS | R22, `ir-shift` (R20 the same) |
-| Tile power, workload | | 20.0 mW | R22 sign-off (R20 the same) |
-| Tile clock tree, slow / fast | | 225.4 to 262.3 ps (skew 36.9) / 129.6 to 161.8 ps (skew 32.2) | R22, `clock-trees` (R20 the same) |
-| Hold-buffer share of cell area, tile | under 8% | 2.99% func, 3.25% shift, 6.16% all | R22, `layout-figures` (R20 the same) |
-| SLVT share of cells | at most 32% | tile 1.1% (R22), top 3.1% (R24) | `layout-figures` |
-| Scan chains | 36, within 10% at each level | tile 4 x 1,203 (R22); top 1,545 to 1,546 (R24) | `layout-figures`, stitch report |
+| Tile outline (die area) | 9,900 to 10,200 um2 | 10,044 um2 (118.098 x 85.050 um) | R28 sign-off (R20, R22 the same) |
+| Tile setup WNS / TNS, func and bist, SS / FF | 0 | +41.9 ps / 0; +261.2 ps at FF | R28 sign-off (R20, R22 the same) |
+| Tile setup WNS, shift and capture, SS / FF | 0 | +932.3 ps / +1,061.4 ps | R28 sign-off (R20, R22 the same) |
+| Tile hold WNS, every mode, SS / FF | 0 | +21.5 ps / +0.4 ps, TNS 0 | R28 sign-off (R20, R22 the same) |
+| Tile max slew, capacitance, port buffers | 0.32 ns; a buffer at every port | pass | R28 sign-off (R20, R22 the same) |
+| Tile DRC / LVS | clean | pass / pass | R28 sign-off (R20, R22 the same) |
+| Tile utilization over the L rows | 52%, one point either way | 53.0% with taps | R28, `layout-figures` (R20, R22 the same) |
+| Tile static IR drop, workload | 0.6% | 0.403% VDD, 0.388% VSS | R28 sign-off (R20, R22 the same) |
+| Tile static IR drop, shift | 0.6% | 0.053% VDD, 0.048% VSS | R28, `ir-shift` (R20, R22 the same) |
+| Tile power, workload | | 20.0 mW | R28 sign-off (R20, R22 the same) |
+| Tile clock tree, slow / fast | | 225.4 to 262.3 ps (skew 36.9) / 129.6 to 161.8 ps (skew 32.2) | R28, `clock-trees` (R20, R22 the same) |
+| `make signoff` from a clean checkout | within a session's 6 hours | 4 h 35 min: tile 38 min, top 1 h 45 min, top sign-off 1 h 49 min, own checks 23 min | R28 |
+| Hold-buffer share of cell area, tile | under 8% | 2.99% func, 3.25% shift, 6.16% all | R28, `layout-figures` (R20, R22 the same) |
+| SLVT share of cells | at most 32% | tile 1.1%, top 2.9% | R28, `layout-figures` |
+| Scan chains | 36, within 10% at each level | tile 4 x 1,203; top 1,545 to 1,546 | R28, `layout-figures`, stitch report |
 | Tile scan wiring | | 16,274 um of SI links, longest 43.8 um (R12: 96,854 um, 76.1 um) | R18 placement |
 | Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.9 to +9.9 ps (445 buffers) and shift +3.3 to +10.0 ps (571) | R22 |
 | Top setup / hold at global route (estimate) | 0 | +6.4 ps / +13.9 ps SS, +0.3 ps FF | R22 |
 | Top global-route overflow | 0 | 0, with clock nets on M6 and M7 (R17 on R12's tile: 123) | R22 |
-| Top detailed route | 0 violations | 0 after 60 iterations, 1 h 20 min at 10 threads (R21: 1 after 57) | R22 |
-| Top ECO detailed route | 0 violations | 0 after 31 iterations, 39 min at 6 threads (R23: 0 after 29) | R24 |
-| Top setup WNS / TNS, SS / FF | 0 | func and bist +37.1 ps / 0, +298.2 ps at FF; shift and capture +330.5 ps / 0, +575.9 ps at FF (R22 after its ECO: +34.5 ps at SS) | R24 sign-off |
-| Top hold, shift and capture, SS / TT / FF | 0 | +25.5 ps / +10.3 ps / +2.6 ps, TNS 0 (R22 before its ECO: -14.5 ps at FF over 536 port paths) | R24 sign-off |
-| Top hold, func and bist, SS / TT / FF | 0 | +25.5 ps / +10.3 ps / +2.6 ps, TNS 0 (R23, hold margin 5 ps: -1.0 ps at FF over 9) | R24 sign-off |
-| Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, `clk` buffered (R22: `clk` alone without one; R23: 2 reset pins at 0.428 ns) | R24 sign-off `electrical` |
-| Top DRC / LVS | clean | pass (R15: 82,661 V6 markers) / pass | R24 sign-off |
-| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.25% VDD, 1.34% VSS | R24 sign-off |
-| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R24, `ir-shift` |
-| Top clock trees, domain means, SS / FF | within 30 ps | 589.8 to 614.9 ps (spread 25.2) / 373.7 to 384.9 ps (spread 11.2), routed (R22: 47.2 / 25.4) | R24, `clock-trees` |
-| Top port registers from their tree's mean | 5% of the period | within 37.7 ps at SS (R22: 52.7) | R24, `clock-trees`; sign-off `clocks` |
-| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 45.5 to 105.4 ps (2 of 32 SRAMs over 96) / 30.1 to 48.5 ps | R24, `clock-trees` |
-| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.5% of the rows, SLVT 3.1%, hold buffers 7.92% func and 0.65% shift, 8.31% summed over the modes (the own check's third item, failed) | R24, `layout-figures` |
-| Flat timing across both levels | 0 | func and bist pass at SS and FF (setup +37.1 ps, hold +2.6 ps at FF; R22: -66.4 ps into tile 7's reset); shift and capture: hold -6.5 ps at FF over 715 port paths into the tiles | R24 and R22 netlists, `flat-timing` |
+| Top detailed route | 0 violations | 0 after 41 iterations, 38 min at 12 threads (R22: 0 after 60, 1 h 20 min at 10) | R28 |
+| Top ECO detailed route | 0 violations | 0 after 25 iterations, 35 min at 12 threads (R29 with delay cells: 0 after 6) | R28 |
+| Top setup WNS / TNS, SS / FF | 0 | func and bist +0.9 ps / 0, +286.9 ps at FF; shift and capture +343.8 ps / 0, +578.8 ps at FF (R24: +37.1 ps at SS on the earlier views) | R28 sign-off |
+| Top hold, shift and capture, SS / FF | 0 | +24.4 ps / +4.9 ps, TNS 0 | R28 sign-off |
+| Top hold, func and bist, SS / FF | 0 | +24.4 ps / +8.0 ps, TNS 0 (R25: -11.6 ps at FF on the egress copy) | R28 sign-off |
+| Top max slew, port buffers | 0.32 ns; a buffer at every port | pass (R29: one pin at 0.3204 ns) | R28 sign-off `electrical` |
+| Top DRC / LVS | clean | pass (R15: 82,661 V6 markers) / pass | R28 sign-off |
+| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.248% VDD, 1.335% VSS | R28 sign-off |
+| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R28, `ir-shift` |
+| Top clock trees, domain means, SS / FF | within 30 ps | 616.5 to 633.7 ps (spread 17.2) / 381.1 to 398.0 ps (spread 16.8), routed (R22: 47.2 / 25.4) | R28, `clock-trees` |
+| Top port registers from their tree's mean | 5% of the period | within 25.1 ps at SS and 21.0 ps at FF | R28, `clock-trees`; sign-off `clocks` |
+| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 50.6 to 102.4 ps (u_line1 over 96) / 20.6 to 49.1 ps (u_line5 under 24) | R28, `clock-trees` |
+| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 16.0% of the rows, SLVT 2.9%, hold buffers 11.02% func (failed) and 0.43% shift, 11.43% over the modes; with delay cells (R29) 6.87%, 0.41%, 7.25% | R28, `layout-figures` |
+| Flat timing across both levels | 0 | hold passes in every mode at SS and FF (shift +7.6 ps at FF; R24: -6.5 ps); setup -5.8 ps at SS in func and bist over 12 paths into tile 0's reset; shift and capture pass | R28 netlists, `flat-timing` |
 | Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R22 floorplan |
-| Scan shift, final netlists | every chain | 36 chains, 44,678 flops in their described order | R24, `scan-shift` |
-| Reset, four-state, final netlists | no control output unknown | pass | R24, `reset-four-state` |
-| `scan_enable` settling | 10 ns | tile 835.1 ps (R22), top 3,472.0 ps (R24) | `scan-enable-settle` |
+| Scan shift, final netlists | every chain | 36 chains, 44,678 flops in their described order | R28, `scan-shift` |
+| Reset, four-state, final netlists | no control output unknown | pass | R28, `reset-four-state` |
+| `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,456.7 ps | R28, `scan-enable-settle` |
 | Bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20 (the survivor equivalent); tile 29 of 30, 19 of 20 | `signoff --only mutants` in `make ci` |
-| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R24 netlists, `bist-netlist` |
+| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R28 netlists, `bist-netlist` |
 
 ## Status
 
@@ -89,17 +93,26 @@ Closed: the tile, signed off in R20 (setup +41.9 ps at SS, hold +0.4 ps
 at FF, DRC, LVS, IR and gate-level simulation clean), its ECO stage with
 the hold round at the fast corner alone.
 
-Open: the top (R24). Its full sign-off run gives SIGNOFF OPEN, 28 checks passed: setup,
-hold, slew, port buffers, clock skew and slew, DRC, LVS, IR, power,
-routing and the rest pass, and only the macro overlap's `tool:` row is
-left. The own checks leave flat timing in shift and capture (hold
--6.5 ps at FF over 715 port paths into the tiles), the SRAM clock lead
-at SS (2 SRAMs at 98.5 and 105.4 ps against 96) and the hold-buffer
-share summed over the modes (8.31% against 8%) open; the domain means
-lie within 25.2 ps at SS and 11.2 ps at FF. `make signoff` has not been
-timed from a clean checkout, and release 1.0 is not declared. Figures
-come from commit 417e5ca's flow (the later commits of this run add
-records and pending rows).
+Open: the top. Release 1.0's run (R28) gives SIGNOFF OPEN with 27
+checks passed: setup, hold, slew, port buffers, clock skew and slew,
+DRC, LVS, IR, power, routing and the rest pass in all four modes at SS
+and FF, and only the macro overlap's `tool:` row is left. The own checks
+leave three misses open: the hold-buffer share in func (11.02% against
+8%), the SRAM clock lead (u_line1 up to 102.4 ps at SS, u_line5 from
+20.6 ps at FF, against 60 +- 36 ps) and flat setup at SS (-5.8 ps over
+12 paths from the top's reset register into tile 0's synchronous reset,
+which the tile's view, taken at an ideal data edge, reads as met). Flat
+hold, which failed by 6.5 ps in shift in R24, now passes in every mode.
+The domain means lie within 17.2 ps at SS and 16.8 ps at FF.
+
+Release 1.0: commit d392d18, run R28 (`make signoff` from a clean
+checkout, 4 h 35 min, exit status 1 on the own checks above; `make
+handoff` after it, about 10 min). The tile is signed off; the top is
+not, and its open items are the four rows of `signoff/pending`. The
+commits after it add records, this README and the off-by-default
+option `ECO_HOLD_DELAY_CELLS` (run R29); at its default the flow does
+what the release's does (the top's ECO stamp gains the option's
+setting, so an existing build runs that stage again).
 
 ## RTL freeze
 
@@ -155,23 +168,23 @@ and expects it to fail (`make sim-checks-selftest`,
 | `ir-shift` | `scripts/ir_shift.tcl` | static IR drop in shift, clock gates open, scan flops toggling half the time |
 | `check` | `scripts/check_floorplan.tcl` | floorplan and scan targets, SRAMs inside their tile's notch |
 
-Last results (R24's top with R22's tile), on both levels' final
-databases and netlists (`make -k scan-shift reset-four-state
-bist-netlist layout-checks SIM_THREADS=2 CHECK_JOBS=2`): scan shift
-passed through all 36 chains (44,678 flops in their described order;
-the tile alone 4,812), the four-state reset check and the BIST netlist
-check passed (clean march passes, SRAM 22 alone fails with the fault),
-`scan-enable-settle` passed (835.1 ps in the tile, 3,472.0 ps across
-the top), and IR in shift passed (tile 0.053% VDD and 0.048% VSS, top
-0.446% and 0.467%). Three checks fail at the top, each on one item:
-`layout-figures` (hold buffers 8.31% of cell area summed over the
-modes; func 7.92% and shift 0.65% pass), `clock-trees` (2 SRAM leads
-over 96 ps at SS; the domain means within 25.2 ps at SS and 11.2 ps at
-FF, every port register within 37.7 ps of its tree's mean) and
-`flat-timing` (hold -6.5 ps at FF in shift and capture on port paths
-into the tiles; func and bist pass). All three stand in
-`signoff/pending`. The tile's checks pass (`clock-trees` 225.4 to
-262.3 ps at SS, 129.6 to 161.8 ps at FF).
+Last results (R28, both levels from `make signoff`): scan shift passed
+through all 36 chains (44,678 flops in their described order; the tile
+alone 4,812), the four-state reset check and the BIST netlist check
+passed (clean march passes, SRAM 22 alone fails with the fault),
+`scan-enable-settle` passed (835.1 ps in the tile, 3,456.7 ps across the
+top), and IR in shift passed (tile 0.053% VDD and 0.048% VSS, top 0.446%
+and 0.467%). Three checks fail at the top: `layout-figures` (hold
+buffers 11.02% of cell area in func and 11.43% over the modes; shift
+0.43% passes), `clock-trees` (SRAM leads 50.6 to 102.4 ps at SS and
+20.6 to 49.1 ps at FF; the domain means within 17.2 ps at SS and 16.8 ps
+at FF, every port register within 25.1 ps of its tree's mean) and
+`flat-timing` (setup -5.8 ps at SS in func and bist on 12 paths into
+tile 0's reset; hold passes everywhere). All three stand in
+`signoff/pending`. The tile's checks pass (`clock-trees` 225.4 to 262.3
+ps at SS, 129.6 to 161.8 ps at FF). On R29's netlists (the delay-cell
+option) the simulations passed too and `layout-figures` passed (6.87%
+in func, 0.41% in shift, 7.25% over the modes).
 
 The chain-order and BIST netlist checks were added after R15 and run on
 the final netlists of R12 (tile) and R15 (top). `scan-shift` passed:
@@ -200,25 +213,25 @@ through make and not in `make ci`.
 
 ## Sign-off
 
-`signoff run signoff/phv_stage.toml --record` on the tile of R22 (the
-tile rebuilt from an empty folder on a new machine) ended in SIGNOFF
-PASS with 27 checks passed, with every figure equal to R20's.
+`signoff run signoff/phv_stage.toml --record -j 3` on the tile of R28
+(built from an empty folder by `make signoff`) ended in SIGNOFF PASS
+with 26 checks passed, every figure equal to R20's and R22's.
 
-`signoff run signoff/phv_top.toml --record -j 12` on the top of R24
-(R22's routed top through its ECO with the clock session) ended in
-SIGNOFF OPEN after 91 minutes: 28 checks passed, and macros alone was
-open, on its `tool:` row. The run wrote `runs/signoff.csv`. Before it,
-R22's ECO'd top had its full run (SIGNOFF OPEN, open on macros, clocks
-and electrical, each under its row) and R23's ended in SIGNOFF FAIL
-(slew at two new reset buffers, hold -1.0 ps at FF on 9 endpoints, and
-the clocks row with nothing left to cover); record R23 holds all three.
+`signoff run signoff/phv_top.toml --record -j 12` on the top of R28
+ended in SIGNOFF OPEN after 1 h 49 min: 27 checks passed, and macros
+alone was open, on its `tool:` row. The run wrote `runs/signoff.csv`.
+Both ran in a clone outside the project's folder, where `lock` has no
+locked limits to compare and reads not applicable; CI runs `lock`. R24's
+top had the same verdict on the views of before R25 (record R23), and
+R29's top, with the delay-cell option, failed on slew at one pin by
+0.4 ps in a sign-off run without the bench (record R28).
 
 The top's macro overlap check is not signed off: the sign-off command
 compares bounding boxes, so each SRAM in the notch of its L-shaped tile
 is reported as overlapping the tile. That item is a `tool:` row in
 `signoff/pending`, seen again with signoff 1.6d on the placement of
 R13, the clock-tree database of R14, the routed top of R15 and, tried
-again, the routed tops of R21, R22, R23 and R24, and
+again, the routed tops of R21, R22, R23, R24, R28 and R29, and
 `scripts/check_floorplan.tcl`, which holds every SRAM to its tile's L
 outline, stands in for it. The tile's LEF states the L as an OVERLAP
 obstruction, the standard way, but the kit's technology LEF has no
@@ -279,8 +292,10 @@ fixed mean insertion (`ECO_TILE_CLOCK_MEAN_PS`, 218.2 ps at SS, taken
 from R22's flat clock-tree check), which must be measured again when
 the tile changes. It moves the trees once: the reroute of every wire
 that follows moved the worst SRAM lead by 11 ps (94.0 ps in the session,
-105.4 ps in the own check, R24). It delays the pair trees 50 to 75 ps,
-and the port paths into the tiles then took 3,719 hold buffers at FF.
+105.4 ps in the own check, R24); in R28 the leads read 50.6 to 102.4 ps
+at SS and 20.6 to 49.1 ps at FF. It delays the pair trees 50 to 75 ps,
+and the port paths into the tiles then took 3,719 hold buffers at FF
+(R24), 6,900 with the views of R25 (R28).
 The clock-tree check judges the divider's clock stop at its clock gate
 (the gate's inputs other than the clock held at 0), since OpenSTA passes
 no edge through a gate enabled by a constant; it was seen to fail with
@@ -301,15 +316,21 @@ moves each value by the change of its pin's worst slack, so it counts
 the worst path of a pin, not each path's own derate. In R22 the ideal
 edge also gave setup -66.4 ps into tile 7's reset, 418 ps of it in the
 tile's `rst_n` port buffer; the ECO now puts a buffer at each tile's
-`rst_n` pin and a repeater on the reset wire to tiles 6 and 7.
+`rst_n` pin and a repeater on the reset wire to tiles 6 and 7. On R28
+flat timing passes hold in every mode and misses setup at SS by 5.8 ps
+on 12 paths into tile 0's synchronous reset, where the top's sign-off
+reads +0.9 ps: the view's setup value at `rst_n` was taken at an ideal
+data edge, and flat the tile's first buffer behind the pin takes 57 ps
+behind the top's slow reset edge. Data-pin transitions in the views
+are not written yet.
 
 The top's ECO stage repeats the hold rounds on extracted wires and
 removes every signal wire before its detailed route, as the tile's
 does. Rerouting only the changed nets was tried on the tile (R22) and
 left 851,501 violations at 70% of the router's first pass.
 
-`doc/signoff_summary.rst` holds R22's tile and R24's top, from their
-full sign-off runs. The figures of the
+`doc/signoff_summary.rst` holds R28's tile and top, from the full
+sign-off runs of `make signoff`. The figures of the
 top's IR drop in shift before R16 came from a bump reader that fed VDD
 at the VSS bumps too.
 
