@@ -37,8 +37,8 @@ Each figure names the run behind it (records in `runs/`).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 vector per cycle | 1.000 | bench `+test=workload` |
-| Tile cells (planned, then corrected) | 25,000 planned; 50,000 ceiling | 24,296 after synthesis | R03 |
-| Top cells of its own | 18,000 planned; 36,000 ceiling | 21,560 after synthesis | R08 |
+| Tile cells (planned, then corrected) | 25,000 planned; 50,000 ceiling | 24,296 after synthesis | R28 sign-off (R03 the same) |
+| Top cells of its own | 18,000 planned; 36,000 ceiling | 21,505 after synthesis | R28 sign-off (R08: 21,560) |
 | Tile outline (die area) | 9,900 to 10,200 um2 | 10,044 um2 (118.098 x 85.050 um) | R28 sign-off (R20, R22 the same) |
 | Tile setup WNS / TNS, func and bist, SS / FF | 0 | +41.9 ps / 0; +261.2 ps at FF | R28 sign-off (R20, R22 the same) |
 | Tile setup WNS, shift and capture, SS / FF | 0 | +932.3 ps / +1,061.4 ps | R28 sign-off (R20, R22 the same) |
@@ -55,9 +55,9 @@ Each figure names the run behind it (records in `runs/`).
 | SLVT share of cells | at most 32% | tile 1.1%, top 2.9% | R28, `layout-figures` |
 | Scan chains | 36, within 10% at each level | tile 4 x 1,203; top 1,545 to 1,546 | R28, `layout-figures`, stitch report |
 | Tile scan wiring | | 16,274 um of SI links, longest 43.8 um (R12: 96,854 um, 76.1 um) | R18 placement |
-| Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.9 to +9.9 ps (445 buffers) and shift +3.3 to +10.0 ps (571) | R22 |
-| Top setup / hold at global route (estimate) | 0 | +6.4 ps / +13.9 ps SS, +0.3 ps FF | R22 |
-| Top global-route overflow | 0 | 0, with clock nets on M6 and M7 (R17 on R12's tile: 123) | R22 |
+| Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.1 to +9.1 ps (455 buffers) and shift +4.5 to +10.0 ps (621) | R28 |
+| Top setup / hold at global route (estimate) | 0 | +7.0 ps / +26.8 ps SS, +0.3 ps FF | R28 |
+| Top global-route overflow | 0 | 0, with clock nets on M6 and M7, before and after the repair at global route (R17 on R12's tile: 123) | R28 |
 | Top detailed route | 0 violations | 0 after 41 iterations, 38 min at 12 threads (R22: 0 after 60, 1 h 20 min at 10) | R28 |
 | Top ECO detailed route | 0 violations | 0 after 25 iterations, 35 min at 12 threads (R29 with delay cells: 0 after 6) | R28 |
 | Top setup WNS / TNS, SS / FF | 0 | func and bist +0.9 ps / 0, +286.9 ps at FF; shift and capture +343.8 ps / 0, +578.8 ps at FF (R24: +37.1 ps at SS on the earlier views) | R28 sign-off |
@@ -72,7 +72,7 @@ Each figure names the run behind it (records in `runs/`).
 | SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 50.6 to 102.4 ps (u_line1 over 96) / 20.6 to 49.1 ps (u_line5 under 24) | R28, `clock-trees` |
 | Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 16.0% of the rows, SLVT 2.9%, hold buffers 11.02% func (failed) and 0.43% shift, 11.43% over the modes; with delay cells (R29) 6.87%, 0.41%, 7.25% | R28, `layout-figures` |
 | Flat timing across both levels | 0 | hold passes in every mode at SS and FF (shift +7.6 ps at FF; R24: -6.5 ps); setup -5.8 ps at SS in func and bist over 12 paths into tile 0's reset; shift and capture pass | R28 netlists, `flat-timing` |
-| Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R22 floorplan |
+| Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R28 sign-off (R22 floorplan the same) |
 | Scan shift, final netlists | every chain | 36 chains, 44,678 flops in their described order | R28, `scan-shift` |
 | Reset, four-state, final netlists | no control output unknown | pass | R28, `reset-four-state` |
 | `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,456.7 ps | R28, `scan-enable-settle` |
