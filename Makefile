@@ -369,7 +369,7 @@ gds: $(BUILD_DIR)/final.gds
 # Abstract views of the tile for the top
 # ------------------------------------------------------------------------------
 
-ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(OPENROAD_COMMON) flow/abstract.tcl $(ABSTRACT_SDC) $(SDC_FILES)
+ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(OPENROAD_COMMON) flow/abstract.tcl $(ABSTRACT_SDC) $(SDC_FILES) $(ABSTRACT_TRANSITIONS)
 
 $(BUILD_DIR)/abstract.manifest: FORCE $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb | $(ABSTRACT_SDC)
 	$(call manifest,ABSTRACT,$(ABSTRACT_INPUTS))

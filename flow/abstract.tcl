@@ -27,13 +27,41 @@ read_constraints $::env(ABSTRACT_SDC)
 # top's sign-off on the views passed). R24's routed top, on sign-off's
 # parasitics, reads 18.1 to 20.1 ps at the tiles' clock pins at FF and 24.0
 # to 28.2 ps at SS; ABSTRACT_CLOCK_TRANSITION keeps a small margin above
-# both. Data pins stay at an ideal edge, which gives the shortest delay
-# inside the tile: the side that hold at the top reads. Setup into the tile
-# then reads short by what the top's slower data edges add; the own flat
-# timing across both levels times those paths with them.
+# both, for the late clock: hold values at the data pins and the clock-to-
+# output arcs of setup.
+#
+# The early clock and the data pins take the transitions that the routed top
+# gives them (ABSTRACT_TRANSITIONS, from scripts/view_transitions.tcl): setup values
+# at the data pins are written with the late data edge and the early clock
+# edge, and hold values and the fastest clock-to-output arcs with the early
+# data edge (ideal) and the early clock edge. With an ideal data edge and
+# the late clock alone, the views read setup into tile 0's reset 6.7 ps
+# better than flat timing (R28: +0.9 ps at SS on the view, -5.8 ps flat),
+# 3.5 ps of it from the 14 ps edge at rst_n and about 1.5 ps from the clock
+# pin's 27 ps against 30.
 set clock_transition [dict get $::env(ABSTRACT_CLOCK_TRANSITION) $corner]
-set_input_transition $clock_transition [get_ports clk]
-utl::info FLW 174 "Clock pin transition of the $corner view: $clock_transition ps."
+set transitions_file [lsearch -inline $::env(ABSTRACT_TRANSITIONS) *_$corner.tcl]
+if {$transitions_file eq ""} {
+    utl::error FLW 184 "ABSTRACT_TRANSITIONS names no file for the $corner corner."
+}
+source $transitions_file
+set clock_port [get_ports clk]
+set_input_transition -max $clock_transition $clock_port
+set_input_transition -min [expr {min($view_clock_min_transition, $clock_transition)}] $clock_port
+set data_pins 0
+foreach {pin transition} $view_data_transitions {
+    set port [get_ports -quiet $pin]
+    if {[llength $port] != 1 || [get_property $port direction] ne "input"} {
+        utl::error FLW 182 "$transitions_file names $pin, which is not an input of the tile."
+    }
+    set_input_transition -max $transition $port
+    incr data_pins
+}
+set inputs [llength [get_ports -filter "direction==input"]]
+if {$data_pins != $inputs - 1} {
+    utl::error FLW 183 "$transitions_file gives $data_pins data pins of the tile's [expr {$inputs - 1}]."
+}
+utl::info FLW 174 "Clock pin transition of the $corner view: $clock_transition ps late, [expr {min($view_clock_min_transition, $clock_transition)}] ps early; $data_pins data pins with their late transitions."
 set_parasitics
 if {$routed} {
     set_propagated_clock [all_clocks]
