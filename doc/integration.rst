@@ -343,10 +343,11 @@ before chip sign-off.
 13 Known Misses
 ===============
 
-The tile is signed off (runs R20, R22 and R28, SIGNOFF PASS). The top is
-not: its sign-off run of R28 (SIGNOFF OPEN, the macro overlap alone) and
-the project's own checks on it leave the misses below, which stand in
-the project's pending list.
+The tile is signed off (runs R20, R22, R28 and R31, SIGNOFF PASS). The
+top is not: its sign-off run of R31 (SIGNOFF OPEN, the macro overlap
+alone) and the project's own checks on it leave the misses below, which
+stand in the project's pending list. Flat timing across both levels and
+the hold-buffer share, misses of R28, pass on R31.
 
 ================================ =====================================================================
 Miss                             Figure and cause
@@ -354,16 +355,8 @@ Miss                             Figure and cause
 macro overlap                    sign-off compares bounding boxes, so each SRAM in a notch reads
                                  as overlapping its tile; the project's floorplan check holds every
                                  SRAM to its tile's L instead (a ``tool:`` row, tried again on R23,
-                                 R24, R28 and R29)
-flat timing                      the own flat timing of both levels fails setup at SS in func and
-                                 bist: -5.8 ps over 12 paths from the top's reset register into
-                                 tile 0's synchronous reset, which the top's sign-off reads as
-                                 +0.9 ps; the tile's views take the data pins at an ideal edge.
-                                 Hold passes in every mode at SS and FF
-SRAM clock lead                  50.6 to 102.4 ps at SS (u_line1 over 96) and 20.6 to 49.1 ps at
-                                 FF (u_line5 under 24), against 60 +- 36 ps
-hold-buffer share                11.02% of cell area in func and 11.43% over the modes against 8%;
-                                 the kit's delay cells as hold buffers gave 6.87% (run R29, an
-                                 option off by default, whose sign-off failed slew by 0.4 ps at
-                                 one pin)
+                                 R24, R28, R29, R30 and R31)
+SRAM clock lead                  46.0 to 112.8 ps at SS (u_line1 at 108.7 to 112.8, over 96) against
+                                 60 +- 36 ps; 29.4 to 58.6 ps at FF passes. The ECO's clock session
+                                 read u_line1 about 20 ps shorter at SS; the cause was not traced
 ================================ =====================================================================

@@ -44,6 +44,9 @@ R27    phv_top     eco        +0.9        0            +4.9      0         0    
 R28    phv_stage   final      +41.9       0            +0.4      0         0      4,172
 R28    phv_top     eco        +0.9        0            +4.9      0         0      6,206
 R29    phv_top     eco        +10.3       0            +7.3      0         0      5,937
+R30    phv_top     eco        +20.0       0            +7.3      0         0      5,943
+R31    phv_stage   final      +41.9       0            +0.4      0         0      4,172
+R31    phv_top     eco        +18.4       0            +3.8      0         0      5,964
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
@@ -113,3 +116,13 @@ SRAM clock leads and flat setup into tile 0's reset. It is release
 1.0's run. R29 is R28's routed top through the ECO with the kit's delay
 cells as hold buffers: the hold-buffer share passes (6.87% in func),
 sign-off fails slew by 0.4 ps at one pin (record R28 holds both).
+
+R30 is R28's routed top through the ECO with the kit's delay cells as
+hold buffers by default and a 30% slew margin: every design check of
+sign-off passes (setup +20.0 ps, hold +7.3 ps), the hold-buffer share
+6.86% in func. R31 is ``make signoff`` on the tile views written at the
+data-pin and early clock-pin transitions that R28's top gives the tiles,
+with R28's tile databases and top synthesis reused by their manifests:
+the tile SIGNOFF PASS, the top SIGNOFF OPEN on the macro overlap's
+``tool:`` row alone, flat timing and the hold-buffer share passing, and
+the SRAM clock lead failing at SS on u_line1 (record R30 holds both).

@@ -15,20 +15,25 @@ IEEE 1149.1 TAP and the staggered shift clocks.
 The design is **not signed off** as a whole. Release 1.0 is commit
 d392d18, built by run R28: `make signoff` from a clean checkout of that
 commit on an empty build folder, 4 h 35 min on 15 cores, then
-`make handoff` (about 10 min). The tile is signed off: SIGNOFF PASS in
-its four modes (R28, with the figures of R20 and R22). The top gives
-SIGNOFF OPEN (27 checks passed), where every check passes but the macro
-overlap, which stands under its `tool:` row: sign-off compares bounding
-boxes, and each SRAM in a tile's notch reads as overlapping that tile.
-Open besides, by the project's own checks on R28: the hold-buffer share
-in func (11.02% against 8%), the SRAM clock lead (50.6 to 102.4 ps at SS
-and 20.6 to 49.1 ps at FF against 60 +- 36 ps) and flat setup at SS
-(-5.8 ps on 12 paths into tile 0's reset, where the top's sign-off reads
-+0.9 ps), all listed in `signoff/pending`. The figures below come from
-R28 unless a row names another run. After the release, the top's ECO
-can take the kit's delay cells as hold buffers (`ECO_HOLD_DELAY_CELLS`,
-off by default): on R28's routed top (R29) that brought the func share
-to 6.87% and failed sign-off's slew limit by 0.4 ps at one pin.
+`make handoff` (about 10 min). The flow of this repository's head was
+run as R31: `make signoff` in a clone of commit c640938 with R28's
+build folders copied in, so that by their manifests the tile's stages
+and the top's synthesis were reused, and the tile's views, both
+sign-offs, the top from floorplan to GDS and the own checks ran again.
+The tile is signed off: SIGNOFF PASS in its four modes (R31, with the
+figures of R20, R22 and R28). The top gives SIGNOFF OPEN (27 checks
+passed, R28 and R31), where every check passes but the macro overlap,
+which stands under its `tool:` row: sign-off compares bounding boxes,
+and each SRAM in a tile's notch reads as overlapping that tile. Of the
+project's own checks on R31 one fails: the SRAM clock lead at SS
+(u_line1 at 108.7 to 112.8 ps against 60 +- 36 ps; every lead passes at
+FF), listed in `signoff/pending`. The hold-buffer share (7.21% in func)
+and flat timing across both levels (setup +17.7 ps at SS, hold +3.8 ps
+at FF), which failed on R28, pass on R31: its top's ECO takes the kit's
+delay cells as hold buffers with a 30% slew margin, and the tile's
+views hold setup values at the transitions that the routed top gives
+the tiles' pins. The figures below come from R31 unless a row names
+another run.
 
 ## Targets and results
 
@@ -38,7 +43,7 @@ Each figure names the run behind it (records in `runs/`).
 |---|---|---|---|
 | Throughput | 1 vector per cycle | 1.000 | bench `+test=workload` |
 | Tile cells (planned, then corrected) | 25,000 planned; 50,000 ceiling | 24,296 after synthesis | R28 sign-off (R03 the same) |
-| Top cells of its own | 18,000 planned; 36,000 ceiling | 21,505 after synthesis | R28 sign-off (R08: 21,560) |
+| Top cells of its own | 18,000 planned; 36,000 ceiling | 21,505 after synthesis | R31 sign-off (R08: 21,560) |
 | Tile outline (die area) | 9,900 to 10,200 um2 | 10,044 um2 (118.098 x 85.050 um) | R28 sign-off (R20, R22 the same) |
 | Tile setup WNS / TNS, func and bist, SS / FF | 0 | +41.9 ps / 0; +261.2 ps at FF | R28 sign-off (R20, R22 the same) |
 | Tile setup WNS, shift and capture, SS / FF | 0 | +932.3 ps / +1,061.4 ps | R28 sign-off (R20, R22 the same) |
@@ -52,33 +57,33 @@ Each figure names the run behind it (records in `runs/`).
 | Tile clock tree, slow / fast | | 225.4 to 262.3 ps (skew 36.9) / 129.6 to 161.8 ps (skew 32.2) | R28, `clock-trees` (R20, R22 the same) |
 | `make signoff` from a clean checkout | within a session's 6 hours | 4 h 35 min: tile 38 min, top 1 h 45 min, top sign-off 1 h 49 min, own checks 23 min | R28 |
 | Hold-buffer share of cell area, tile | under 8% | 2.99% func, 3.25% shift, 6.16% all | R28, `layout-figures` (R20, R22 the same) |
-| SLVT share of cells | at most 32% | tile 1.1%, top 2.9% | R28, `layout-figures` |
+| SLVT share of cells | at most 32% | tile 1.1%, top 3.4% | R31, `layout-figures` |
 | Scan chains | 36, within 10% at each level | tile 4 x 1,203; top 1,545 to 1,546 | R28, `layout-figures`, stitch report |
 | Tile scan wiring | | 16,274 um of SI links, longest 43.8 um (R12: 96,854 um, 76.1 um) | R18 placement |
 | Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.1 to +9.1 ps (455 buffers) and shift +4.5 to +10.0 ps (621) | R28 |
 | Top setup / hold at global route (estimate) | 0 | +7.0 ps / +26.8 ps SS, +0.3 ps FF | R28 |
 | Top global-route overflow | 0 | 0, with clock nets on M6 and M7, before and after the repair at global route (R17 on R12's tile: 123) | R28 |
-| Top detailed route | 0 violations | 0 after 41 iterations, 38 min at 12 threads (R22: 0 after 60, 1 h 20 min at 10) | R28 |
-| Top ECO detailed route | 0 violations | 0 after 25 iterations, 35 min at 12 threads (R29 with delay cells: 0 after 6) | R28 |
-| Top setup WNS / TNS, SS / FF | 0 | func and bist +0.9 ps / 0, +286.9 ps at FF; shift and capture +343.8 ps / 0, +578.8 ps at FF (R24: +37.1 ps at SS on the earlier views) | R28 sign-off |
-| Top hold, shift and capture, SS / FF | 0 | +24.4 ps / +4.9 ps, TNS 0 | R28 sign-off |
-| Top hold, func and bist, SS / FF | 0 | +24.4 ps / +8.0 ps, TNS 0 (R25: -11.6 ps at FF on the egress copy) | R28 sign-off |
-| Top max slew, port buffers | 0.32 ns; a buffer at every port | pass (R29: one pin at 0.3204 ns) | R28 sign-off `electrical` |
-| Top DRC / LVS | clean | pass (R15: 82,661 V6 markers) / pass | R28 sign-off |
-| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.248% VDD, 1.335% VSS | R28 sign-off |
+| Top detailed route | 0 violations | 1 left after 64 iterations, 1 h 04 min at 10 threads, which the ECO's route of every wire clears (R28: 0 after 41, 38 min at 12) | R31 |
+| Top ECO detailed route | 0 violations | 0 after 31 iterations, 40 min at 10 threads (R28: 0 after 25, 35 min at 12; R30: 0 after 32) | R31 |
+| Top setup WNS / TNS, SS / FF | 0 | func and bist +18.4 ps / 0, +249.4 ps at FF; shift and capture +338.1 ps / 0, +573.5 ps at FF (R28: +0.9 ps at SS on the earlier views) | R31 sign-off |
+| Top hold, shift and capture, SS / FF | 0 | +28.7 ps / +3.8 ps, TNS 0 | R31 sign-off |
+| Top hold, func and bist, SS / FF | 0 | +28.7 ps / +3.8 ps, TNS 0 (R25: -11.6 ps at FF on the egress copy) | R31 sign-off |
+| Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R31 sign-off `electrical` (R30 the same) |
+| Top DRC / LVS | clean | pass (R15: 82,661 V6 markers) / pass | R31 sign-off |
+| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.248% VDD, 1.335% VSS | R31 sign-off (R28 the same) |
 | Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R28, `ir-shift` |
-| Top clock trees, domain means, SS / FF | within 30 ps | 616.5 to 633.7 ps (spread 17.2) / 381.1 to 398.0 ps (spread 16.8), routed (R22: 47.2 / 25.4) | R28, `clock-trees` |
-| Top port registers from their tree's mean | 5% of the period | within 25.1 ps at SS and 21.0 ps at FF | R28, `clock-trees`; sign-off `clocks` |
-| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 50.6 to 102.4 ps (u_line1 over 96) / 20.6 to 49.1 ps (u_line5 under 24) | R28, `clock-trees` |
-| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 16.0% of the rows, SLVT 2.9%, hold buffers 11.02% func (failed) and 0.43% shift, 11.43% over the modes; with delay cells (R29) 6.87%, 0.41%, 7.25% | R28, `layout-figures` |
-| Flat timing across both levels | 0 | hold passes in every mode at SS and FF (shift +7.6 ps at FF; R24: -6.5 ps); setup -5.8 ps at SS in func and bist over 12 paths into tile 0's reset; shift and capture pass | R28 netlists, `flat-timing` |
-| Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R28 sign-off (R22 floorplan the same) |
-| Scan shift, final netlists | every chain | 36 chains, 44,678 flops in their described order | R28, `scan-shift` |
-| Reset, four-state, final netlists | no control output unknown | pass | R28, `reset-four-state` |
+| Top clock trees, domain means, SS / FF | within 30 ps | 632.8 to 639.5 ps (spread 6.7) / 393.4 to 402.1 ps (spread 8.7), routed (R28: 17.2 / 16.8) | R31, `clock-trees` |
+| Top port registers from their tree's mean | 5% of the period | within 27.5 ps at SS and 22.8 ps at FF | R31, `clock-trees`; sign-off `clocks` |
+| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 46.0 to 112.8 ps (u_line1 at 108.7 to 112.8, over 96; failed) / 29.4 to 58.6 ps (R28: 50.6 to 102.4 / 20.6 to 49.1) | R31, `clock-trees` |
+| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.4% of the rows, SLVT 3.4%, hold buffers 7.21% func and 0.66% shift, 7.59% over the modes (R28 with BUFx2: 11.02% func, failed) | R31, `layout-figures` |
+| Flat timing across both levels | 0 | pass in all eight runs: setup +17.7 ps at SS in func and bist, hold +3.8 ps at FF in every mode (R28: setup -5.8 ps at SS into tile 0's reset) | R31 netlists, `flat-timing` |
+| Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R31 sign-off (R22 floorplan the same) |
+| Scan shift, final netlists | every chain | 36 chains, 44,678 flops in their described order | R31, `scan-shift` |
+| Reset, four-state, final netlists | no control output unknown | pass | R31, `reset-four-state` |
 | `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,456.7 ps | R28, `scan-enable-settle` |
 | Bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20 (the survivor equivalent); tile 29 of 30, 19 of 20 | `signoff --only mutants` in `make ci` |
-| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R28 netlists, `bist-netlist` |
+| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R31 netlists, `bist-netlist` |
 
 ## Status
 
@@ -93,26 +98,30 @@ Closed: the tile, signed off in R20 (setup +41.9 ps at SS, hold +0.4 ps
 at FF, DRC, LVS, IR and gate-level simulation clean), its ECO stage with
 the hold round at the fast corner alone.
 
-Open: the top. Release 1.0's run (R28) gives SIGNOFF OPEN with 27
-checks passed: setup, hold, slew, port buffers, clock skew and slew,
-DRC, LVS, IR, power, routing and the rest pass in all four modes at SS
-and FF, and only the macro overlap's `tool:` row is left. The own checks
-leave three misses open: the hold-buffer share in func (11.02% against
-8%), the SRAM clock lead (u_line1 up to 102.4 ps at SS, u_line5 from
-20.6 ps at FF, against 60 +- 36 ps) and flat setup at SS (-5.8 ps over
-12 paths from the top's reset register into tile 0's synchronous reset,
-which the tile's view, taken at an ideal data edge, reads as met). Flat
-hold, which failed by 6.5 ps in shift in R24, now passes in every mode.
-The domain means lie within 17.2 ps at SS and 16.8 ps at FF.
+Open: the top. Its sign-off gives SIGNOFF OPEN with 27 checks passed
+(R28, and R31 on this repository's flow): setup, hold, slew, port
+buffers, clock skew and slew, DRC, LVS, IR, power, routing and the rest
+pass in all four modes at SS and FF, and only the macro overlap's
+`tool:` row is left. Of the own checks on R31, the SRAM clock lead
+fails at SS: u_line1's four SRAMs lead their write registers by 108.7
+to 112.8 ps against 60 +- 36 ps, where the ECO's clock session, sizing
+on its first extraction, read 86.5 to 93.1 ps (the cause of the 20 ps
+was not traced); every lead passes at FF
+(29.4 to 58.6 ps). The hold-buffer share (7.21% in func, 0.66% in
+shift) and flat timing across both levels (setup +17.7 ps at SS, hold
++3.8 ps at FF, all eight runs) pass, where R28 failed both. The domain
+means lie within 6.7 ps at SS and 8.7 ps at FF.
 
 Release 1.0: commit d392d18, run R28 (`make signoff` from a clean
-checkout, 4 h 35 min, exit status 1 on the own checks above; `make
-handoff` after it, about 10 min). The tile is signed off; the top is
-not, and its open items are the four rows of `signoff/pending`. The
-commits after it add records, this README and the off-by-default
-option `ECO_HOLD_DELAY_CELLS` (run R29); at its default the flow does
-what the release's does (the top's ECO stamp gains the option's
-setting, so an existing build runs that stage again).
+checkout, 4 h 35 min, exit status 1 on its own checks; `make handoff`
+after it, about 10 min). The tile is signed off; the top is not. The
+commits after it turn the ECO's delay cells on (`ECO_HOLD_DELAY_CELLS`,
+with the ECO's slew margin raised from 20% to 30%; runs R29 and R30)
+and write the tile's views with the transitions that the routed top
+gives the tiles' pins (run R31). R31 reused R28's tile databases and
+top synthesis through the stage manifests, so `make signoff` from a
+clean checkout has not been run on this flow; the open items are the
+two rows of `signoff/pending`.
 
 ## RTL freeze
 
@@ -168,23 +177,22 @@ and expects it to fail (`make sim-checks-selftest`,
 | `ir-shift` | `scripts/ir_shift.tcl` | static IR drop in shift, clock gates open, scan flops toggling half the time |
 | `check` | `scripts/check_floorplan.tcl` | floorplan and scan targets, SRAMs inside their tile's notch |
 
-Last results (R28, both levels from `make signoff`): scan shift passed
-through all 36 chains (44,678 flops in their described order; the tile
-alone 4,812), the four-state reset check and the BIST netlist check
-passed (clean march passes, SRAM 22 alone fails with the fault),
-`scan-enable-settle` passed (835.1 ps in the tile, 3,456.7 ps across the
-top), and IR in shift passed (tile 0.053% VDD and 0.048% VSS, top 0.446%
-and 0.467%). Three checks fail at the top: `layout-figures` (hold
-buffers 11.02% of cell area in func and 11.43% over the modes; shift
-0.43% passes), `clock-trees` (SRAM leads 50.6 to 102.4 ps at SS and
-20.6 to 49.1 ps at FF; the domain means within 17.2 ps at SS and 16.8 ps
-at FF, every port register within 25.1 ps of its tree's mean) and
-`flat-timing` (setup -5.8 ps at SS in func and bist on 12 paths into
-tile 0's reset; hold passes everywhere). All three stand in
-`signoff/pending`. The tile's checks pass (`clock-trees` 225.4 to 262.3
-ps at SS, 129.6 to 161.8 ps at FF). On R29's netlists (the delay-cell
-option) the simulations passed too and `layout-figures` passed (6.87%
-in func, 0.41% in shift, 7.25% over the modes).
+Last results (R31, `make signoff`): scan shift passed through all 36
+chains (44,678 flops in their described order; the tile alone 4,812),
+the four-state reset check and the BIST netlist check passed (clean
+march passes, SRAM 22 alone fails with the fault), `scan-enable-settle`
+passed (835.1 ps in the tile, 3,448.7 ps across the top), IR in shift
+passed (tile 0.053% VDD and 0.048% VSS, top 0.446% and 0.467%),
+`layout-figures` passed at both levels (top hold buffers 7.21% of cell
+area in func, 0.66% in shift, 7.59% over the modes), and `flat-timing`
+passed in all eight runs (setup +17.7 ps at SS, hold +3.8 ps at FF).
+One check fails at the top: `clock-trees`, on the SRAM leads at SS
+(46.0 to 112.8 ps, u_line1 over 96; at FF 29.4 to 58.6 ps passes; the
+domain means within 6.7 ps at SS and 8.7 ps at FF, every port register
+within 27.5 ps of its tree's mean), which stands in `signoff/pending`.
+On R28 (BUFx2 hold buffers, views at an ideal data edge) the top's
+`layout-figures` (11.02% in func) and `flat-timing` (setup -5.8 ps at
+SS into tile 0's reset) failed as well.
 
 The chain-order and BIST netlist checks were added after R15 and run on
 the final netlists of R12 (tile) and R15 (top). `scan-shift` passed:
@@ -215,23 +223,29 @@ through make and not in `make ci`.
 
 `signoff run signoff/phv_stage.toml --record -j 3` on the tile of R28
 (built from an empty folder by `make signoff`) ended in SIGNOFF PASS
-with 26 checks passed, every figure equal to R20's and R22's.
+with 26 checks passed, every figure equal to R20's and R22's; R31's run
+on the same GDS gave the same.
+
+`signoff run signoff/phv_top.toml --record -j 12` on the top of R31
+ended in SIGNOFF OPEN after 1 h 53 min: 27 checks passed (setup +18.4 ps
+at SS, hold +3.8 ps at FF), and macros alone was open, on its `tool:`
+row. The run wrote `runs/signoff.csv`.
 
 `signoff run signoff/phv_top.toml --record -j 12` on the top of R28
 ended in SIGNOFF OPEN after 1 h 49 min: 27 checks passed, and macros
-alone was open, on its `tool:` row. The run wrote `runs/signoff.csv`.
-Both ran in a clone outside the project's folder, where `lock` has no
+alone was open, on its `tool:` row. These runs ran in a clone outside the project's folder, where `lock` has no
 locked limits to compare and reads not applicable; CI runs `lock`. R24's
 top had the same verdict on the views of before R25 (record R23), and
 R29's top, with the delay-cell option, failed on slew at one pin by
-0.4 ps in a sign-off run without the bench (record R28).
+0.4 ps in a sign-off run without the bench (record R28); R30's, with
+the 30% slew margin, passed every check of the design (record R30).
 
 The top's macro overlap check is not signed off: the sign-off command
 compares bounding boxes, so each SRAM in the notch of its L-shaped tile
 is reported as overlapping the tile. That item is a `tool:` row in
 `signoff/pending`, seen again with signoff 1.6d on the placement of
 R13, the clock-tree database of R14, the routed top of R15 and, tried
-again, the routed tops of R21, R22, R23, R24, R28 and R29, and
+again, the routed tops of R21, R22, R23, R24, R28, R29, R30 and R31, and
 `scripts/check_floorplan.tcl`, which holds every SRAM to its tile's L
 outline, stands in for it. The tile's LEF states the L as an OVERLAP
 obstruction, the standard way, but the kit's technology LEF has no
@@ -293,7 +307,8 @@ from R22's flat clock-tree check), which must be measured again when
 the tile changes. It moves the trees once: the reroute of every wire
 that follows moved the worst SRAM lead by 11 ps (94.0 ps in the session,
 105.4 ps in the own check, R24); in R28 the leads read 50.6 to 102.4 ps
-at SS and 20.6 to 49.1 ps at FF. It delays the pair trees 50 to 75 ps,
+at SS and 20.6 to 49.1 ps at FF, in R31 46.0 to 112.8 ps at SS (u_line1
+about 20 ps over the session's reading) and 29.4 to 58.6 ps at FF. It delays the pair trees 50 to 75 ps,
 and the port paths into the tiles then took 3,719 hold buffers at FF
 (R24), 6,900 with the views of R25 (R28).
 The clock-tree check judges the divider's clock stop at its clock gate
@@ -317,19 +332,26 @@ the worst path of a pin, not each path's own derate. In R22 the ideal
 edge also gave setup -66.4 ps into tile 7's reset, 418 ps of it in the
 tile's `rst_n` port buffer; the ECO now puts a buffer at each tile's
 `rst_n` pin and a repeater on the reset wire to tiles 6 and 7. On R28
-flat timing passes hold in every mode and misses setup at SS by 5.8 ps
+flat timing passed hold in every mode and missed setup at SS by 5.8 ps
 on 12 paths into tile 0's synchronous reset, where the top's sign-off
-reads +0.9 ps: the view's setup value at `rst_n` was taken at an ideal
-data edge, and flat the tile's first buffer behind the pin takes 57 ps
-behind the top's slow reset edge. Data-pin transitions in the views
-are not written yet.
+read +0.9 ps: the view's setup value at `rst_n` was taken at an ideal
+data edge (3.5 ps of the difference) and at the clock pin's late edge.
+Since R31 the views' setup values are written at each data pin's late
+transition and the clock pin's early one, as R28's routed top gives
+them (`constraints/views/`, generated by `scripts/view_transitions.tcl`
+with a factor of 1.1), and flat timing passes in all eight runs (setup
++17.7 ps at SS). The budgets are those of R28's top: a later top that
+gives a pin a slower edge makes that pin's setup read optimistic by the
+difference, and only flat timing shows it. The view still loads the
+top's last clock buffer with the clock pin's capacitance, not the
+tile's net, which read 2.0 ps later than flat on R28.
 
 The top's ECO stage repeats the hold rounds on extracted wires and
 removes every signal wire before its detailed route, as the tile's
 does. Rerouting only the changed nets was tried on the tile (R22) and
 left 851,501 violations at 70% of the router's first pass.
 
-`doc/signoff_summary.rst` holds R28's tile and top, from the full
+`doc/signoff_summary.rst` holds R31's tile and top, from the full
 sign-off runs of `make signoff`. The figures of the
 top's IR drop in shift before R16 came from a bump reader that fed VDD
 at the VSS bumps too.
