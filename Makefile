@@ -74,8 +74,12 @@ include flow/checks_sim.mk flow/checks_layout.mk
 # read the flow's final netlists and run beside the top's sign-off; the own
 # layout checks read sign-off's netlists and parasitics, so they follow it.
 # Each step's end goes to build/signoff_times.txt. A failed tile flow stops
-# the run; any other failure is reported at the end.
-TILE_THREADS     ?= 8
+# the run; any other failure is reported at the end. The tile's flow runs
+# alone, so it takes 14 of the 15 cores: its route stage gave a database
+# identical byte for byte at 14 threads and at 8, in 25 min 52 s against
+# 38 min 9 s (R32, on a 2.0 GHz machine; at 8 threads the load stood near
+# 7 of the 15 cores).
+TILE_THREADS     ?= 14
 TOP_THREADS      ?= 12
 TILE_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS  ?= 12

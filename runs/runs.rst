@@ -126,3 +126,12 @@ with R28's tile databases and top synthesis reused by their manifests:
 the tile SIGNOFF PASS, the top SIGNOFF OPEN on the macro overlap's
 ``tool:`` row alone, flat timing and the hold-buffer share passing, and
 the SRAM clock lead failing at SS on u_line1 (record R30 holds both).
+
+R32 is ``make signoff`` from a clean checkout of commit 1ebbab4 on an
+empty build folder, on a slower machine (15 cores at 2.0 GHz): the
+tile's flow (1 h 33 min) and its SIGNOFF PASS repeat R28's figures
+exactly, every stage took 1.7 to 2.9 times R28's time, and the run
+did not reach the top's sign-off within the session (stopped after 4 h 07 min in the top's ECO). The
+macro overlap's ``tool:`` row was tried again on its top placement,
+and the SRAM clock lead's two definitions (the ECO session's and the
+own check's) were compared on its tree-stage database.

@@ -35,6 +35,17 @@ views hold setup values at the transitions that the routed top gives
 the tiles' pins. The figures below come from R31 unless a row names
 another run.
 
+The same flow from a clean checkout was started as R32 (commit
+1ebbab4, empty build folder) on a slower machine, 15 cores at 2.0 GHz:
+the tile's flow and its SIGNOFF PASS came out with R28's figures, but
+every stage took 1.7 to 2.9 times as long as in R28, and the run was
+stopped after 4 h 07 min in the top's ECO (its route stage had taken
+1 h 55 min), before the top's sign-off. At those stage times a whole
+`make signoff` takes about ten hours on such a machine, over the
+six-hour target below. The head differs from that flow only in the
+tile's thread count (`TILE_THREADS` 14 for 8), at which the tile's
+route stage gave the same database in two thirds of the time (R32).
+
 ## Targets and results
 
 Each figure names the run behind it (records in `runs/`).
@@ -55,7 +66,7 @@ Each figure names the run behind it (records in `runs/`).
 | Tile static IR drop, shift | 0.6% | 0.053% VDD, 0.048% VSS | R28, `ir-shift` (R20, R22 the same) |
 | Tile power, workload | | 20.0 mW | R28 sign-off (R20, R22 the same) |
 | Tile clock tree, slow / fast | | 225.4 to 262.3 ps (skew 36.9) / 129.6 to 161.8 ps (skew 32.2) | R28, `clock-trees` (R20, R22 the same) |
-| `make signoff` from a clean checkout | within a session's 6 hours | 4 h 35 min: tile 38 min, top 1 h 45 min, top sign-off 1 h 49 min, own checks 23 min | R28 |
+| `make signoff` from a clean checkout | within a session's 6 hours | 4 h 35 min: tile 38 min, top 1 h 45 min, top sign-off 1 h 49 min, own checks 23 min (R28); on a slower machine (15 cores at 2.0 GHz) not ended within a session: tile 1 h 33 min, tile sign-off 52 min, top to the end of its route stage 2 h 23 min; about ten hours projected, **missed** there | R28, R32 |
 | Hold-buffer share of cell area, tile | under 8% | 2.99% func, 3.25% shift, 6.16% all | R28, `layout-figures` (R20, R22 the same) |
 | SLVT share of cells | at most 32% | tile 1.1%, top 3.4% | R31, `layout-figures` |
 | Scan chains | 36, within 10% at each level | tile 4 x 1,203; top 1,545 to 1,546 | R28, `layout-figures`, stitch report |
@@ -63,7 +74,7 @@ Each figure names the run behind it (records in `runs/`).
 | Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.1 to +9.1 ps (455 buffers) and shift +4.5 to +10.0 ps (621) | R28 |
 | Top setup / hold at global route (estimate) | 0 | +7.0 ps / +26.8 ps SS, +0.3 ps FF | R28 |
 | Top global-route overflow | 0 | 0, with clock nets on M6 and M7, before and after the repair at global route (R17 on R12's tile: 123) | R28 |
-| Top detailed route | 0 violations | 1 left after 64 iterations, 1 h 04 min at 10 threads, which the ECO's route of every wire clears (R28: 0 after 41, 38 min at 12) | R31 |
+| Top detailed route | 0 violations | 1 left after 64 iterations, 1 h 04 min at 10 threads, which the ECO's route of every wire clears (R28: 0 after 41, 38 min at 12; R32, on the slower machine: 1 left, 1 h 35 min at 12, 34 min of it in one iteration) | R31, R32 |
 | Top ECO detailed route | 0 violations | 0 after 31 iterations, 40 min at 10 threads (R28: 0 after 25, 35 min at 12; R30: 0 after 32) | R31 |
 | Top setup WNS / TNS, SS / FF | 0 | func and bist +18.4 ps / 0, +249.4 ps at FF; shift and capture +338.1 ps / 0, +573.5 ps at FF (R28: +0.9 ps at SS on the earlier views) | R31 sign-off |
 | Top hold, shift and capture, SS / FF | 0 | +28.7 ps / +3.8 ps, TNS 0 | R31 sign-off |
@@ -176,6 +187,12 @@ and expects it to fail (`make sim-checks-selftest`,
 | `scan-enable-settle` | `scripts/scan_enable_settle.tcl` | delay from `scan_enable` to every scan flop's SE pin on each level's final netlist at SS, against the tester's 10 ns |
 | `ir-shift` | `scripts/ir_shift.tcl` | static IR drop in shift, clock gates open, scan flops toggling half the time |
 | `check` | `scripts/check_floorplan.tcl` | floorplan and scan targets, SRAMs inside their tile's notch |
+
+`scripts/sram_lead_trace.tcl` is an analysis, not a check: on one
+database of the top it gives each SRAM's clock lead both on its line's
+write-bus registers, as the ECO's clock session reads it, and on the
+registers that start the SRAM's own inputs, as `clock-trees` reads it
+(usage in its header; R32).
 
 Last results (R31, `make signoff`): scan shift passed through all 36
 chains (44,678 flops in their described order; the tile alone 4,812),
