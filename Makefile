@@ -310,11 +310,15 @@ ECO_BUFFER_LIMIT = export CTS_HOLD_BUFFER_PERCENT=$(or $(ECO_HOLD_BUFFER_PERCENT
 # to the kit's delay cells there
 ECO_HOLD_CELLS = $(if $(ECO_HOLD_DONT_USE),export DONT_USE='$(ECO_HOLD_DONT_USE)' &&)
 
+# ECO_ROUTE_ITERATIONS, where a level sets it, replaces ROUTE_ITERATIONS in
+# the ECO's detailed route
+ECO_ROUTE_LIMIT = $(if $(ECO_ROUTE_ITERATIONS),export ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) &&)
+
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.manifest | $(KIT_FILES)
 	$(ECO_BUFFER_LIMIT) $(call openroad_run,flow/eco.tcl,eco)
 	$(if $(filter 1,$(ECO_CLOCKS)),$(call openroad_run,flow/eco_clocks.tcl,eco_clocks))
 	$(ECO_BUFFER_LIMIT) $(ECO_HOLD_CELLS) $(call hold_modes,eco_repair,$(ECO_HOLD_MODES),$(ECO_HOLD_CORNER),$(ECO_HOLD_MARGIN))
-	$(ECO_BUFFER_LIMIT) $(ECO_HOLD_CELLS) $(call openroad_run,flow/eco_hold.tcl,eco_hold)
+	$(ECO_BUFFER_LIMIT) $(ECO_HOLD_CELLS) $(ECO_ROUTE_LIMIT) $(call openroad_run,flow/eco_hold.tcl,eco_hold)
 
 eco: $(BUILD_DIR)/eco.odb
 

@@ -472,9 +472,14 @@ Every chain then sees the same number of shift edges before capture.
 
 The tile is an L with a notch at its south-east corner that holds the
 stage's four SRAMs, which the top places. The SRAMs stand in one row,
-orientation R0, pins facing west, each with a 5 um access gap on its west
-side. Read data rise in the gaps to the ``vector_*`` pins on the notch's
-north edge, and the write bus enters the gaps from the south strip.
+mirrored about the x axis (MX), pins facing west, each with a 5 um access
+gap on its west side. Read data rise in the gaps to the ``vector_*`` pins
+on the notch's north edge, and the write bus enters the gaps from the
+south strip. Mirrored, the SRAM has its read data pins at the top of its
+west edge and its clock, enable, mask and address pins low on it, so both
+buses take the short way, and the clock pins lie 2.4 um above the strip
+where their buffers stand. An SRAM is raised to the next M4 track where
+mirroring takes its pins off the tracks.
 ``forward_in_*`` pins lie on the west edge and ``forward_out_*`` pins on
 the east edge above the notch, at matching heights, so the nets cross
 each channel straight. Keys and action results use the north edge. The

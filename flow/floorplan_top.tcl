@@ -85,6 +85,39 @@ proc place_fixed {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+# Mirrored, the SRAM's pins leave the M4 tracks: it is raised to the next
+# track within its notch
+proc raise_pins_to_track {inst} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer M4]
+    set grid  [$block findTrackGrid $layer]
+    set tracks [$grid getGridY]
+    set origin [lindex $tracks 0]
+    set step   [expr {[lindex $tracks 1] - $origin}]
+    set clock [[$inst findITerm wclk] getBBox]
+    set center [expr {([$clock yMin] + [$clock yMax]) / 2}]
+    set raise  [expr {($origin - $center) % $step}]
+    if {$raise > 0} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [lindex [$inst getLocation] 0] [expr {[lindex [$inst getLocation] 1] + $raise}]
+        $inst setPlacementStatus FIRM
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step != 0} {
+            utl::error FLW 205 "Pin [[$iterm getMTerm] getName] of [$inst getName] lies off the M4 tracks."
+        }
+    }
+    lassign $::notch_box notch_left notch_bottom notch_right notch_top
+    set top_edge [expr {[[$inst getBBox] yMax] - $::row_y * [$block getDbUnitsPerMicron]}]
+    if {$top_edge > round($notch_top * [$block getDbUnitsPerMicron])} {
+        utl::error FLW 206 "SRAM [$inst getName] rises out of its notch."
+    }
+}
+
 set tile_origin [dict create]
 set srams_placed 0
 foreach inst [$block getInsts] {
@@ -110,7 +143,8 @@ foreach inst [$block getInsts] {
         utl::error FLW 42 "SRAM [$inst getName] belongs to no delay line."
     }
     lassign [lindex $notch_sram_sites $quarter] site_x site_y
-    place_fixed $inst [expr {[dict get $tile_origin $line] + $site_x}] [expr {$row_y + $site_y}] $notch_sram_orientation
+    place_fixed $inst [expr {[dict get $tile_origin $line] + $site_x}] [expr {$row_y + $site_y}] $::env(FLOORPLAN_SRAM_ORIENTATION)
+    raise_pins_to_track $inst
     incr srams_placed
 }
 if {$srams_placed != $tiles * [llength $notch_sram_sites]} {

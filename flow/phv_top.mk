@@ -52,6 +52,11 @@ FLOORPLAN_NORTH_BAND     = 3.0
 FLOORPLAN_SOUTH_STRIP    = 26.0
 FLOORPLAN_CORE_MARGIN    = 1.08
 FLOORPLAN_MACRO_HALO     = 1.0
+# Mirrored, each SRAM has its clock pins 2.4 um above its lower edge, next
+# to its clock buffer in the strip, instead of 25.6 um up its side: that
+# wire carried about 35 ps of the 50 fF pins' RC delay, which is the same
+# at SS and FF and so stretched the SRAM lead between the corners (R32)
+FLOORPLAN_SRAM_ORIENTATION = MX
 FLOORPLAN_PIN_LAYER_SIDE = M4
 FLOORPLAN_PIN_LAYER_EDGE = M5
 
@@ -132,7 +137,10 @@ CTS_HOLD_MODES_MARGIN   = 10
 ROUTE_ADJUSTMENTS  = M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 ROUTE_SETUP_MARGIN = 5
 ROUTE_HOLD_MARGIN  = 5
-ROUTE_ITERATIONS   = 64
+# The ECO routes every wire again, so the routing stage's wires serve only
+# its extraction: R32's router was down to one violation after its 16th
+# pass and spent 40 of its 95 minutes on the passes after it
+ROUTE_ITERATIONS   = 20
 ROUTE_MAX_OVERFLOW = 0
 ROUTE_SLEW_MARGIN  = 20
 ROUTE_CAP_MARGIN   = 20
@@ -147,6 +155,7 @@ ROUTE_HOOKS        = flow/cts_balance.tcl flow/slew_limit_top.tcl flow/route_top
 # margin is 8 ps: with 5, the reroute of every wire left 9 endpoints of the
 # egress copy at -1.0 ps at FF (R23)
 ECO_SETUP_MARGIN  = 10
+ECO_ROUTE_ITERATIONS = 64
 ECO_HOLD_MARGIN   = 8
 # The slew margin is 30%: the reroute of every wire after the ECO's repairs
 # gave the ingress net _02970_ (an SDFHx1 across 77 um) 22.4 fF of wire for

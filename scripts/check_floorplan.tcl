@@ -20,6 +20,7 @@ set targets [dict create \
 set sram_cell         fakeregfile_64x64
 set tile_cell         phv_stage
 set sram_gap          5.0
+set sram_orientation  MX
 set channel_range     {8.0 12.0}
 set srams_per_tile    4
 set scan_exclusions   {u_tap.* u_clocks.u_reset_sync.* u_clocks.phase_q* pair_release_q*}
@@ -398,7 +399,7 @@ if {$level eq "phv_top"} {
                 set gap_clear 0
             }
         }
-        if {$clash || ![inside $box $notch] || [$inst getOrient] ne "R0" || !$gap_clear || \
+        if {$clash || ![inside $box $notch] || [$inst getOrient] ne $sram_orientation || !$gap_clear || \
                 [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             fail "$name: in notch [inside $box $notch], overlap $clash, orientation [$inst getOrient], gap clear $gap_clear"
         } else {

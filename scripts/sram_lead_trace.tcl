@@ -6,7 +6,10 @@
 # Usage: TRACE_STAGE=eco_repair TRACE_SPEF=build/phv_top/eco_before.spef
 # CORNERS=slow make LEVEL=phv_top run SCRIPT=scripts/sram_lead_trace.tcl
 # (one corner a session; TRACE_REPORT names the output file;
-# TRACE_SPEF=placement times placement estimates instead).
+# TRACE_SPEF=placement times placement estimates instead, and
+# TRACE_SPEF=extract extracts the database as the ECO's first session does,
+# with the platform's cut resistances). TRACE_PATHS names SRAMs (as
+# u_line1.u_sram1) whose clock path to wclk is written stage by stage.
 #
 # The ECO's clock session (flow/eco_clocks.tcl) sizes each SRAM's clock
 # buffer for the lead on the mean clock arrival of its line's write-bus
@@ -35,6 +38,14 @@ read_constraints_built
 set_parasitics
 if {$::env(TRACE_SPEF) eq "placement"} {
     estimate_parasitics -placement
+} elseif {$::env(TRACE_SPEF) eq "extract"} {
+    foreach {layer ohms} $::env(ECO_CUT_OHMS) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FINAL_RCX_RULES)
+    write_spef $report.spef
+    read_spef -corner $corner $report.spef
 } else {
     read_spef -corner $corner $::env(TRACE_SPEF)
 }
@@ -109,8 +120,21 @@ foreach inst [$block getInsts] {
         [llength $bus] [mean $bus] [llength $other] [mean $other]]
     incr measured
 }
+
 close $out
 if {$measured != 32} {
     utl::error FLW 202 "Measured $measured SRAMs, not 32."
+}
+
+# Hold paths into the named SRAMs, clocks expanded, wire and cell apart
+if {[info exists ::env(TRACE_PATHS)]} {
+    foreach sram $::env(TRACE_PATHS) {
+        set pin [get_pins -quiet $sram.u_macro/wen_in]
+        if {[llength $pin] != 1} {
+            utl::error FLW 204 "TRACE_PATHS names $sram, which has no SRAM write enable pin."
+        }
+        report_checks -path_delay min -to $pin -format full_clock_expanded \
+            -fields {input_pin slew cap fanout} -digits 1 >> $report
+    }
 }
 utl::info FLW 203 "SRAM leads of $measured SRAMs at $corner written to $report."
