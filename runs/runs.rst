@@ -47,6 +47,7 @@ R29    phv_top     eco        +10.3       0            +7.3      0         0    
 R30    phv_top     eco        +20.0       0            +7.3      0         0      5,943
 R31    phv_stage   final      +41.9       0            +0.4      0         0      4,172
 R31    phv_top     eco        +18.4       0            +3.8      0         0      5,964
+R33    phv_top     final      -1.6        -3.1         +7.8      0         0      6,095
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
@@ -135,3 +136,10 @@ did not reach the top's sign-off within the session (stopped after 4 h 07 min in
 macro overlap's ``tool:`` row was tried again on its top placement,
 and the SRAM clock lead's two definitions (the ECO session's and the
 own check's) were compared on its tree-stage database.
+
+R33 is the head's top with each SRAM mirrored about the x axis, from
+floorplan to its final database on R32's tile (``make LEVEL=phv_top
+final``): the own clock-trees check passes at both corners (SRAM leads
+55.4 to 95.0 ps at SS, 37.9 to 52.1 ps at FF), and the flow's final
+report and sign-off's slack check miss setup by 1.6 ps at SS; no GDS
+or whole sign-off.

@@ -46,6 +46,19 @@ six-hour target below. The head differs from that flow only in the
 tile's thread count (`TILE_THREADS` 14 for 8), at which the tile's
 route stage gave the same database in two thirds of the time (R32).
 
+The head's top differs from R31's in its floorplan: each SRAM is
+mirrored about the x axis, so that its clock pins lie 2.4 um above the
+strip where their buffers stand, instead of 25.6 um up its side (run
+R33). That wire's RC delay, the same at SS and FF, had stretched the
+SRAM clock lead between the corners. R33 ran the head's top from
+floorplan to its final database on R32's tile: the own clock-trees
+check then passes at both corners (SRAM leads 55.4 to 95.0 ps at SS and
+37.9 to 52.1 ps at FF, on sign-off's parasitics), but the flow's final
+report and sign-off's slack check miss setup by 1.6 ps at SS in func and
+bist on two ingress-to-scheduler paths (hold +4.5 ps at FF), and the
+head's top has had no GDS, whole sign-off or other own check yet. The
+top figures below are R31's unless a row names R33.
+
 ## Targets and results
 
 Each figure names the run behind it (records in `runs/`).
@@ -74,9 +87,9 @@ Each figure names the run behind it (records in `runs/`).
 | Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.1 to +9.1 ps (455 buffers) and shift +4.5 to +10.0 ps (621) | R28 |
 | Top setup / hold at global route (estimate) | 0 | +7.0 ps / +26.8 ps SS, +0.3 ps FF | R28 |
 | Top global-route overflow | 0 | 0, with clock nets on M6 and M7, before and after the repair at global route (R17 on R12's tile: 123) | R28 |
-| Top detailed route | 0 violations | 1 left after 64 iterations, 1 h 04 min at 10 threads, which the ECO's route of every wire clears (R28: 0 after 41, 38 min at 12; R32, on the slower machine: 1 left, 1 h 35 min at 12, 34 min of it in one iteration) | R31, R32 |
-| Top ECO detailed route | 0 violations | 0 after 31 iterations, 40 min at 10 threads (R28: 0 after 25, 35 min at 12; R30: 0 after 32) | R31 |
-| Top setup WNS / TNS, SS / FF | 0 | func and bist +18.4 ps / 0, +249.4 ps at FF; shift and capture +338.1 ps / 0, +573.5 ps at FF (R28: +0.9 ps at SS on the earlier views) | R31 sign-off |
+| Top detailed route | 0 violations | 1 left after 64 iterations, 1 h 04 min at 10 threads, which the ECO's route of every wire clears (R28: 0 after 41, 38 min at 12; R32, on the slower machine: 1 left, 1 h 35 min at 12, 34 min of it in one iteration; R33 with the head's limit of 20: 1 left, 1 h 04 min at 12 on that machine) | R31, R32, R33 |
+| Top ECO detailed route | 0 violations | 0 after 31 iterations, 40 min at 10 threads (R28: 0 after 25, 35 min at 12; R30: 0 after 32; R33: 0 after 17, 59 min at 12 on the slower machine) | R31, R33 |
+| Top setup WNS / TNS, SS / FF | 0 | func and bist +18.4 ps / 0, +249.4 ps at FF; shift and capture +338.1 ps / 0, +573.5 ps at FF (R28: +0.9 ps at SS on the earlier views; R33, the head's floorplan: -1.6 ps / -3.1 ps at SS in func and bist, two ingress-to-scheduler endpoints, **missed**, sign-off's slack check alone) | R31 sign-off, R33 |
 | Top hold, shift and capture, SS / FF | 0 | +28.7 ps / +3.8 ps, TNS 0 | R31 sign-off |
 | Top hold, func and bist, SS / FF | 0 | +28.7 ps / +3.8 ps, TNS 0 (R25: -11.6 ps at FF on the egress copy) | R31 sign-off |
 | Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R31 sign-off `electrical` (R30 the same) |
@@ -85,7 +98,7 @@ Each figure names the run behind it (records in `runs/`).
 | Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R28, `ir-shift` |
 | Top clock trees, domain means, SS / FF | within 30 ps | 632.8 to 639.5 ps (spread 6.7) / 393.4 to 402.1 ps (spread 8.7), routed (R28: 17.2 / 16.8) | R31, `clock-trees` |
 | Top port registers from their tree's mean | 5% of the period | within 27.5 ps at SS and 22.8 ps at FF | R31, `clock-trees`; sign-off `clocks` |
-| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 46.0 to 112.8 ps (u_line1 at 108.7 to 112.8, over 96; failed) / 29.4 to 58.6 ps (R28: 50.6 to 102.4 / 20.6 to 49.1) | R31, `clock-trees` |
+| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 55.4 to 95.0 ps / 37.9 to 52.1 ps, pass, on sign-off's parasitics of the routed top with mirrored SRAMs (R31: 46.0 to 112.8 ps, u_line1 over 96, failed / 29.4 to 58.6 ps) | R33, `clock-trees` |
 | Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.4% of the rows, SLVT 3.4%, hold buffers 7.21% func and 0.66% shift, 7.59% over the modes (R28 with BUFx2: 11.02% func, failed) | R31, `layout-figures` |
 | Flat timing across both levels | 0 | pass in all eight runs: setup +17.7 ps at SS in func and bist, hold +3.8 ps at FF in every mode (R28: setup -5.8 ps at SS into tile 0's reset) | R31 netlists, `flat-timing` |
 | Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R31 sign-off (R22 floorplan the same) |
@@ -116,9 +129,11 @@ pass in all four modes at SS and FF, and only the macro overlap's
 `tool:` row is left. Of the own checks on R31, the SRAM clock lead
 fails at SS: u_line1's four SRAMs lead their write registers by 108.7
 to 112.8 ps against 60 +- 36 ps, where the ECO's clock session, sizing
-on its first extraction, read 86.5 to 93.1 ps (the cause of the 20 ps
-was not traced); every lead passes at FF
-(29.4 to 58.6 ps). The hold-buffer share (7.21% in func, 0.66% in
+on its first extraction, read 86.5 to 93.1 ps; every lead passes at FF
+(29.4 to 58.6 ps). With the SRAMs mirrored (R33) the leads pass at both
+corners, 1.0 ps inside the window at SS, and setup misses by 1.6 ps at
+SS in the flow's final report and in sign-off's slack check, the one
+check of sign-off run on that top. The hold-buffer share (7.21% in func, 0.66% in
 shift) and flat timing across both levels (setup +17.7 ps at SS, hold
 +3.8 ps at FF, all eight runs) pass, where R28 failed both. The domain
 means lie within 6.7 ps at SS and 8.7 ps at FF.
