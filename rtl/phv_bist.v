@@ -10,7 +10,7 @@ module phv_bist (
     input  wire        inject_tck,
     input  wire [4:0]  index_tck,
 
-    output reg         status_busy,
+    output reg         status_active,
     output reg         status_done,
     output reg         status_fail,
     output reg  [31:0] status_map,
@@ -184,18 +184,19 @@ module phv_bist (
     // Status
     // -------------------------------------------------------------------------
 
+    // status_active is busy or done, so the end of a march changes done alone
+    // and the TAP never reads both clear while the two bits cross.
     always @(posedge clk) begin
         if (!rst_local_n) begin
-            status_busy <= 1'b0;
-            status_done <= 1'b0;
+            status_active <= 1'b0;
+            status_done   <= 1'b0;
         end else if (start) begin
-            status_busy <= 1'b1;
-            status_done <= 1'b0;
+            status_active <= 1'b1;
+            status_done   <= 1'b0;
         end else if (stop) begin
-            status_busy <= 1'b0;
+            status_active <= status_done;
         end else if (finishing) begin
-            status_busy <= 1'b0;
-            status_done <= 1'b1;
+            status_done   <= 1'b1;
         end
     end
 

@@ -6,6 +6,7 @@ module phv_egress (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         bist_active,
+    input  wire         line_bist,
 
     input  wire         line_valid,
     input  wire         line_config,
@@ -32,6 +33,29 @@ module phv_egress (
     end
 
     // -------------------------------------------------------------------------
+    // Discard after a BIST start
+    // -------------------------------------------------------------------------
+
+    // Line 7 still reads entries written before a start until the flag clear
+    // on the write bus reaches it, eight cycles after the start, and a stop
+    // can come earlier. flush_q holds from the start until line 7's BIST bit
+    // arrives, which then holds until the clear has passed.
+    reg flush_q;
+    reg line_bist_q;
+
+    always @(posedge clk) begin
+        if (!rst_local_n) begin
+            flush_q     <= 1'b0;
+            line_bist_q <= 1'b0;
+        end else begin
+            flush_q     <= (flush_q | bist_active) & ~line_bist_q;
+            line_bist_q <= line_bist;
+        end
+    end
+
+    wire discard = flush_q | line_bist_q;
+
+    // -------------------------------------------------------------------------
     // Copy of line 7 (edges T+4+offset[7] to T+11+offset[7])
     // -------------------------------------------------------------------------
 
@@ -44,7 +68,7 @@ module phv_egress (
     end
 
     always @(posedge clk) begin
-        if (!rst_local_n) begin
+        if (!rst_local_n || discard) begin
             copy_vector_q <= 8'd0;
             copy_pass_q   <= 8'd0;
         end else begin
@@ -57,19 +81,8 @@ module phv_egress (
     // Merge with tile 7's forwarded result
     // -------------------------------------------------------------------------
 
-    // BIST state is registered here, at the far end of the block
-    reg bist_active_q;
-
-    always @(posedge clk) begin
-        if (!rst_local_n) begin
-            bist_active_q <= 1'b0;
-        end else begin
-            bist_active_q <= bist_active;
-        end
-    end
-
-    wire send_vector = copy_vector_q[7] & ~bist_active_q;
-    wire send_pass   = copy_pass_q[7] & ~bist_active_q;
+    wire send_vector = copy_vector_q[7] & ~discard;
+    wire send_pass   = copy_pass_q[7] & ~discard;
 
     wire [255:0] copy_last = copy_data_q[2047:1792];
     wire [255:0] write_mask;

@@ -13,7 +13,7 @@ module phv_tap (
     output wire        bist_inject_tck,
     output wire [4:0]  bist_index_tck,
 
-    input  wire        status_busy,
+    input  wire        status_active,
     input  wire        status_done,
     input  wire        status_fail,
     input  wire [31:0] status_map
@@ -111,15 +111,15 @@ module phv_tap (
 
     // The status belongs to the core, so these synchronizers are not reset by
     // trst_n.
-    wire busy_sync;
+    wire active_sync;
     wire done_sync;
     wire fail_sync;
 
-    phv_sync u_sync_busy (
+    phv_sync u_sync_active (
         .clk      (tck),
         .rst_n    (1'b1),
-        .data_in  (status_busy),
-        .data_out (busy_sync)
+        .data_in  (status_active),
+        .data_out (active_sync)
     );
 
     phv_sync u_sync_done (
@@ -156,7 +156,8 @@ module phv_tap (
         end
     end
 
-    wire        done_report = done_sync && done_held && !busy_sync;
+    wire        done_report = done_sync && done_held;
+    wire        busy_report = active_sync && !done_report;
     wire        fail_report = done_report && fail_sync;
     wire [31:0] map_report  = {32{done_report}} & map_held;
 
@@ -176,7 +177,7 @@ module phv_tap (
             end else if (select_ctrl) begin
                 data_shift <= {28'd0, control};
             end else if (select_status) begin
-                data_shift <= {map_report, fail_report, done_report, busy_sync};
+                data_shift <= {map_report, fail_report, done_report, busy_report};
             end else begin
                 data_shift <= 35'd0;
             end

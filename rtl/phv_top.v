@@ -60,7 +60,7 @@ module phv_top (
     wire        bist_run_tck;
     wire        bist_inject_tck;
     wire [4:0]  bist_index_tck;
-    wire        status_busy;
+    wire        status_active;
     wire        status_done;
     wire        status_fail;
     wire [31:0] status_map;
@@ -85,7 +85,7 @@ module phv_top (
         .bist_run_tck    (bist_run_tck),
         .bist_inject_tck (bist_inject_tck),
         .bist_index_tck  (bist_index_tck),
-        .status_busy     (status_busy),
+        .status_active   (status_active),
         .status_done     (status_done),
         .status_fail     (status_fail),
         .status_map      (status_map)
@@ -97,7 +97,7 @@ module phv_top (
         .run_tck            (bist_run_tck),
         .inject_tck         (bist_inject_tck),
         .index_tck          (bist_index_tck),
-        .status_busy        (status_busy),
+        .status_active      (status_active),
         .status_done        (status_done),
         .status_fail        (status_fail),
         .status_map         (status_map),
@@ -148,6 +148,9 @@ module phv_top (
     wire [255:0] bus_data_7;
     wire [7:0]   bus_control_7;
     wire [5:0]   bus_address_7;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]   bus_control_8;
+    /* verilator lint_on UNUSEDSIGNAL */
     phv_ingress u_ingress (
         .clk                   (clk_top),
         .rst_n                 (rst_core_n),
@@ -362,10 +365,10 @@ module phv_top (
         .bus_in_data       (bus_data_7),
         .bus_in_control    (bus_control_7),
         .bus_in_address    (bus_address_7),
-        // The write bus ends at line 7
+        // The write bus ends at line 7, whose control goes on to the egress
         /* verilator lint_off PINCONNECTEMPTY */
         .bus_out_data      (),
-        .bus_out_control   (),
+        .bus_out_control   (bus_control_8),
         .bus_out_address   (),
         /* verilator lint_on PINCONNECTEMPTY */
         .read_valid        (line_valid_7),
@@ -380,27 +383,41 @@ module phv_top (
     // Tile resets
     // -------------------------------------------------------------------------
 
+    // A BIST start discards what the delay lines hold through the flag clear
+    // that travels down the write bus, which reaches line k about k + 3 cycles
+    // later. A stop can come before that, so each pair stays in reset until
+    // the clear has passed its second line: pair_flush_q covers the time from
+    // the start until the clear arrives there.
+    wire [3:0] pair_line_bist = {bus_control_8[4], bus_control_6[4], bus_control_4[4], bus_control_2[4]};
+    reg  [3:0] pair_flush_q;
+
+    always @(posedge clk_top) begin
+        pair_flush_q <= {4{rst_core_n}} & (pair_flush_q | {4{bist_active}}) & ~pair_line_bist;
+    end
+
     // Each pair of tiles takes its reset from a register in its own clock, so
     // the tiles enter and leave reset at the same edges as the top's units.
+    wire [3:0] pair_hold = {4{bist_active}} | pair_flush_q | pair_line_bist;
+
     reg pair_release_q0;
     reg pair_release_q1;
     reg pair_release_q2;
     reg pair_release_q3;
 
     always @(posedge clk_pair[0]) begin
-        pair_release_q0 <= rst_core_n & ~bist_active;
+        pair_release_q0 <= rst_core_n & ~pair_hold[0];
     end
 
     always @(posedge clk_pair[1]) begin
-        pair_release_q1 <= rst_core_n & ~bist_active;
+        pair_release_q1 <= rst_core_n & ~pair_hold[1];
     end
 
     always @(posedge clk_pair[2]) begin
-        pair_release_q2 <= rst_core_n & ~bist_active;
+        pair_release_q2 <= rst_core_n & ~pair_hold[2];
     end
 
     always @(posedge clk_pair[3]) begin
-        pair_release_q3 <= rst_core_n & ~bist_active;
+        pair_release_q3 <= rst_core_n & ~pair_hold[3];
     end
 
     wire [3:0] pair_rst_n = {pair_release_q3, pair_release_q2, pair_release_q1, pair_release_q0};
@@ -636,6 +653,7 @@ module phv_top (
         .clk            (clk_top),
         .rst_n          (rst_core_n),
         .bist_active    (bist_active),
+        .line_bist      (bus_control_8[4]),
         .line_valid     (line_valid_7),
         .line_config    (line_config_7),
         .line_data      (line_data_7),

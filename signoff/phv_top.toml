@@ -88,8 +88,8 @@ reason = "inject and index bits, loaded with run at Update-DR and taken by phv_b
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bist.status_busy*", "u_bist.status_done*", "u_bist.status_fail*"]
-reason = "BIST status bits to the TAP, through the two-flop synchronizers u_tap.u_sync_busy, u_sync_done and u_sync_fail"
+from   = ["u_bist.status_active*", "u_bist.status_done*", "u_bist.status_fail*"]
+reason = "BIST status bits to the TAP, through the two-flop synchronizers u_tap.u_sync_active, u_sync_done and u_sync_fail"
 
 [[crossing]]
 scheme = "qualified"
