@@ -261,8 +261,9 @@ it may be asserted and released at any time in mission mode. The core is
 in reset from the second ``clk`` rising edge after ``rst_n`` falls, and
 the first ingress transfer accepted after a reset is the one sampled at
 the fourth rising edge after ``rst_n`` rises. ``block_id`` must be stable
-before the reset ends. ``trst_n`` resets the TAP alone and may be tied
-low in mission mode.
+before the reset ends. ``trst_n`` resets the TAP alone. ``trst_n`` must
+be low at power-up, because the TAP has no power-on reset. It may be
+tied low in mission mode.
 
 For scan test the tester drives ``clk`` at 400 MHz with ``test_mode``
 high. ``rst_n`` then bypasses the synchronizer and starts the clock

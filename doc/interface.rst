@@ -34,7 +34,7 @@ Port                             Dir   Width   Clock        Function
 ``scan_out``                     out   36      shift_clk    chain outputs
 ``shift_phase``                  out   2       tester_clk   divider state (specification section 7.1)
 ``tck``                          in    1       -            TAP clock, 25 MHz
-``trst_n``                       in    1       async        TAP reset, active low
+``trst_n``                       in    1       async        TAP reset, active low, low at power-up
 ``tms``                          in    1       tck          TAP mode select
 ``tdi``                          in    1       tck          TAP data in
 ``tdo``                          out   1       tck falling  TAP data out
@@ -130,9 +130,11 @@ Bits        Name     Function
 =========== ======== =============================================================
 
 The core sees a change of ``run`` two to three core cycles after the
-Update-DR edge of ``tck``. ``busy``, ``done`` and ``fail`` reach the TAP
-through two-flop synchronizers, and ``map`` is stable whenever ``done``
-is set.
+falling edge of ``tck`` in Update-DR or Test-Logic-Reset, or after
+``trst_n`` falls. ``busy``, ``done`` and ``fail`` reach the TAP through
+two-flop synchronizers, and ``map`` is stable whenever ``done`` is set.
+From the first capture that shows ``busy`` until ``run`` is cleared,
+every capture shows ``busy`` or ``done``.
 
 4 Requests That Meet
 ====================

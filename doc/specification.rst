@@ -248,7 +248,8 @@ drives the vector with ``egress_valid`` set and ``egress_config`` clear,
 with every byte that a stage wrote replaced by the last writer's byte.
 Later stages take priority over earlier ones.
 
-Keys and the egress vector are driven to zero while their valid is low.
+Keys with their profile numbers, and the egress vector with
+``egress_config``, are driven to zero while their valid is low.
 
 6.2 Profile writes
 ------------------
@@ -270,9 +271,10 @@ ignored) and closes the ingress for a drain window of
 ``W = 16 + offset[7]`` cycles, where ``offset[7]`` is the value in force
 at edge T. Transfers sampled at edges T+1 to T+W are handled as follows.
 
-* Type writes of this block join the pending set. A later write to a
-  stage replaces an earlier one. A type write sampled at edge T+W still
-  joins the set and takes effect with it.
+* Type writes of this block join the pending set, except while BIST
+  runs, which drops them (section 6.5). A later write to a stage
+  replaces an earlier one. A type write sampled at edge T+W still joins
+  the set and takes effect with it.
 * Every other transfer, data, profile write or packet of another block,
   is dropped and produces no key and no egress vector.
 
@@ -302,6 +304,9 @@ the BIST controller does the following.
 
 1. It closes the ingress, holds every tile in reset, idles the egress and
    clears every flag of the delay lines. Vectors in flight are discarded.
+   It closes the ingress from the edge after the one that sets ``busy``,
+   and keys and the egress are idle from the second edge after it.
+   Transfers sampled up to the edge that sets ``busy`` are in flight.
 2. It runs a March C- test over all 32 SRAMs in parallel, once with a
    solid background of zeros and once with ones, driving addresses and
    data through the write bus and comparing read data beside each delay
@@ -313,17 +318,24 @@ the BIST controller does the following.
 3. It sets ``done`` and leaves a sticky failure bit for each SRAM, and
    keeps the ingress closed until ``run`` is cleared.
 
-When ``run`` is cleared, every flag is cleared again and the tiles are
-released, and the ingress reopens. No march data reach a key or the
-egress. The status stays readable until the next start or a core reset.
-Because the tiles are held in reset, every profile is disabled after
-BIST and must be written again; the dependency types are kept. A march
-stopped before it finishes leaves ``busy`` and ``done`` clear.
+When ``run`` is cleared, every flag is cleared again and the ingress
+reopens. No march data reach a key or the egress, and no transfer in
+flight at the start does, however soon ``run`` is cleared. The status
+stays readable until the next start or a core reset. Because the tiles
+are held in reset, every profile is disabled after BIST and must be
+written again; the dependency types are kept. A march stopped before it
+finishes leaves ``busy``, ``done``, ``fail`` and the map clear.
 
 The ingress registers ``bist_active``, the march operation and both
 clear pulses in one stage, so the operations enter the write bus
 aligned with the closing of the ingress, one cycle after the controller
-raises them. The egress registers its own copy of ``bist_active``.
+raises them. The flag clear is loaded into delay line k at the
+(k + 2)th edge after the start. Each tile pair stays in reset from the
+start until the clear has passed the pair's second line, and the egress
+drops what line 7 reads until the clear has passed line 7, so that a
+stop soon after the start cannot release an entry written before it.
+The first transfer after the ingress reopens reaches every tile and the
+egress after their release.
 
 SRAM number 4k+q is quarter q of delay line k, which holds vector bits
 [64q+63:64q]. When the ``inject`` bit is set as the test starts, the
@@ -399,6 +411,11 @@ enters and leaves reset at the same edge.
 * The first ingress transfer accepted after a reset is the one sampled
   at the fourth rising edge of ``clk`` after ``rst_n`` rises. If ``run``
   is still set in the BIST control register, BIST starts again.
+  ``busy`` is set at the sixth rising edge of ``clk`` after ``rst_n``
+  rises, and the transfers sampled at the fourth to sixth edges are
+  discarded as vectors in flight.
+* In the functional and BIST modes, a low pulse of ``rst_n`` of any
+  length, even one between two ``clk`` edges, resets the core.
 
 ``trst_n`` resets the TAP alone. It is asynchronous. The TAP goes to
 Test-Logic-Reset, IDCODE becomes the current instruction and the BIST
