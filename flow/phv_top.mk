@@ -153,8 +153,10 @@ ROUTE_HOOKS        = flow/cts_balance.tcl flow/slew_limit_top.tcl flow/route_top
 # As the tile's, with the ports buffered at placement already, and hold
 # under each sign-off mode's budgets at the fast corner alone. The hold
 # margin is 8 ps: with 5, the reroute of every wire left 9 endpoints of the
-# egress copy at -1.0 ps at FF (R23)
-ECO_SETUP_MARGIN  = 10
+# egress copy at -1.0 ps at FF (R23). The setup margin is 20 ps: the hold
+# sessions see the fast corner alone, and with 10 the reroute after them left
+# two ingress-to-scheduler endpoints at -1.6 ps at SS (R33)
+ECO_SETUP_MARGIN  = 20
 ECO_ROUTE_ITERATIONS = 64
 ECO_HOLD_MARGIN   = 8
 # The slew margin is 30%: the reroute of every wire after the ECO's repairs
