@@ -148,7 +148,6 @@ class Block:
         self.keys = {}
         self.egress = {}
         self.result_edges = {}
-        self.quiet = []
         self.accepted = []
         self.dropped = []
         self.offset_log = {}
@@ -312,23 +311,22 @@ class Timeline:
         return False
 
     def bist_zone(self, edge):
+        """Zone of an ingress edge and the quiet edge of its BIST. A stop can
+        come before the quiet edge, so the reopening is tested first."""
         for start_low, start_high, end_low, end_high in self.bist:
             closed_from = start_low + BIST_EARLY
             quiet_from = start_high + BIST_QUIET + 1
-            if end_low is None:
-                if edge >= quiet_from:
-                    return "closed"
-                if edge >= closed_from:
-                    return "maybe"
+            if edge < closed_from:
                 continue
-            open_from = end_high + BIST_REOPEN
-            if closed_from <= edge < quiet_from:
-                return "maybe"
-            if quiet_from <= edge < end_low + BIST_EARLY:
-                return "closed"
-            if end_low + BIST_EARLY <= edge < open_from:
-                return "reopen"
-        return None
+            if end_low is not None:
+                if edge >= end_high + BIST_REOPEN:
+                    continue
+                if edge >= end_low + BIST_EARLY:
+                    return "reopen", quiet_from
+            if edge < quiet_from:
+                return "maybe", quiet_from
+            return "closed", quiet_from
+        return None, None
 
     def run(self):
         block = self.block
@@ -340,11 +338,13 @@ class Timeline:
             for start_low, start_high, end_low, end_high in self.bist:
                 if edge == start_low + BIST_EARLY:
                     block.soften(edge, start_high + BIST_QUIET)
-                    block.quiet.append((start_high + BIST_QUIET + 1,
-                                        None if end_low is None else end_low + BIST_EARLY))
 
-                # The tiles may still run on their tables until BIST is sure to hold them
-                if edge == start_high + BIST_QUIET + 1:
+                # The tiles may still run on their tables until BIST is sure to
+                # hold them, or until it stops if that comes first
+                held_from = start_high + BIST_QUIET + 1
+                if end_low is not None:
+                    held_from = min(held_from, end_low + BIST_EARLY)
+                if edge == held_from:
                     block.clear_profiles()
                 if end_low is not None and edge == end_low + BIST_EARLY:
                     block.clear_profiles()
@@ -364,7 +364,7 @@ class Timeline:
         if self.in_reset(edge):
             block.dropped.append(edge)
             return
-        zone = self.bist_zone(edge)
+        zone, quiet_from = self.bist_zone(edge)
         if zone == "closed":
             block.dropped.append(edge)
             return
@@ -377,14 +377,14 @@ class Timeline:
             else:
                 block.dropped.append(edge)
             return
+        # A transfer that the ingress may take before it closes is in flight
+        # when BIST starts, so nothing of it may appear once BIST holds the
+        # tiles and the egress, even after a stop
         if zone in ("maybe", "reopen"):
             block.accept(edge, config, data, OPTIONAL)
             if zone == "maybe":
                 for event in block.events():
-                    if event.origin == edge:
-                        for first, last in block.quiet:
-                            if event.cycle >= first and (last is None or event.cycle < last):
-                                block.remove_event(event)
-                                break
+                    if event.origin == edge and event.cycle >= quiet_from:
+                        block.remove_event(event)
             return
         block.accept(edge, config, data)
