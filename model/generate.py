@@ -195,7 +195,7 @@ class Run:
         self.ctl(fall, OP_RESET, 0)
         self.ctl(rise, OP_RESET, 1)
         self.resets.append((fall, rise))
-        self.tap.core_reset(rise + 7)
+        self.tap.core_reset(rise)
         self.types = [MATCH_DEPENDENT] * STAGES
         self.types[0] = CONCURRENT
 
@@ -558,7 +558,7 @@ def run_reset(profiles):
     pulse = edge
     run.ctl(pulse, OP_RESET_PULSE)
     run.resets.append((pulse, pulse))
-    run.tap.core_reset(pulse + 7)
+    run.tap.core_reset(pulse)
     run.types = [MATCH_DEPENDENT] * STAGES
     run.types[0] = CONCURRENT
     run.data(pulse + 1)
@@ -912,10 +912,10 @@ def run_files(run):
 
     lines = []
     for op in run.tap.ops:
-        lines.append("%05x%01x%01x%01x%02x%016x%016x%016x%05x%05x%016x" % (
+        lines.append("%05x%01x%01x%01x%02x%016x%016x%016x%05x%05x%016x%016x" % (
             op.start, op.kind, op.flags, op.ir, op.length, op.data_in, op.expect, op.mask,
-            op.update_low, op.update_high, op.tms))
-    lines.append("%05x" % SENTINEL + "0" * 79)
+            op.update_low, op.update_high, op.tms, op.either))
+    lines.append("%05x" % SENTINEL + "0" * 95)
     files["tap.hex"] = lines
     return files
 

@@ -32,6 +32,10 @@ FLAG_RUNNING = 0x2
 # A status read counts on a finished march this long after the core sees run
 MARCH_SETTLE = 2200
 
+# Status loop: the first Capture-DR is the third TCK step, and a loop takes six
+STATUS_LOOP_FIRST = 2
+STATUS_LOOP_PERIOD = 6
+
 # March C- applies ten operations to each of the 64 words, one a core cycle,
 # once for each background, and done follows the last compare by sixteen
 # cycles. busy is set two to three core cycles after the tck edge that loads run.
@@ -73,6 +77,11 @@ def march_after_update(fall):
     earliest = -((CLOCK_START - fall - RUN_SEEN_MIN * CLOCK_PERIOD) // CLOCK_PERIOD)
     latest = (fall + RUN_SEEN_MAX * CLOCK_PERIOD - CLOCK_START) // CLOCK_PERIOD
     return march_times(earliest, latest)
+
+
+def march_after_reset(rise):
+    """march_times for a march that restarts after rst_n rises in cycle rise."""
+    return march_times(rise + 2, rise + 10)
 
 
 def tck_fall_after(time):
@@ -123,7 +132,7 @@ def op_steps(kind, length):
 
 
 class TapOp:
-    def __init__(self, start, kind, ir, length, data_in, expect, mask, flags, tms=0):
+    def __init__(self, start, kind, ir, length, data_in, expect, mask, flags, tms=0, either=0):
         self.start = start
         self.tms = tms
         self.kind = kind
@@ -133,9 +142,11 @@ class TapOp:
         self.expect = expect
         self.mask = mask
         self.flags = flags
+        self.either = either
         steps, marks = op_steps(kind, length)
         first_fall = tck_fall_after(negedge_time(start))
         rises = [first_fall + TCK_PERIOD // 2 + TCK_PERIOD * index for index in range(len(steps))]
+        self.rises = rises
         self.update_low = 0
         self.update_high = 0
         self.capture_edge = 0
@@ -173,16 +184,17 @@ class Tap:
         self.ir = IR_IDCODE
         self.control = 0
 
-    def core_reset(self, cycle):
+    def core_reset(self, rise):
+        """rst_n rises in cycle rise."""
         self.status = 0
         self.march = None
         if self.control & 1:
-            self.march = (cycle + 3, (self.control >> 1) & 1, (self.control >> 2) & 0x1F)
-            self.times = march_times(cycle - 5, cycle + 3)
+            self.march = (rise + 10, (self.control >> 1) & 1, (self.control >> 2) & 0x1F)
+            self.times = march_after_reset(rise)
 
-    def add(self, start, kind, ir=0, length=0, data_in=0, expect=0, mask=0, flags=0, tms=0):
+    def add(self, start, kind, ir=0, length=0, data_in=0, expect=0, mask=0, flags=0, tms=0, either=0):
         assert start > self.busy_until, "TAP operation at %d overlaps the previous one" % start
-        op = TapOp(start, kind, ir, length, data_in, expect, mask, flags, tms)
+        op = TapOp(start, kind, ir, length, data_in, expect, mask, flags, tms, either)
         self.busy_until = op.end + 1
         self.ops.append(op)
         return op
@@ -260,6 +272,57 @@ class Tap:
         self.reset()
         self.march = None
         self.times = None
+
+    def capture_state(self, capture):
+        """What a status capture at time capture must show, on the bounds that
+        status_out uses: None while busy may still be on its way, then busy,
+        either and done. busy and done change at one core edge and pass the
+        same synchronizer stages, so a capture near the end may show either
+        of them but never neither."""
+        busy_set, done_first, done_last = self.times
+        if capture < tck_rise_after(busy_set) + 2 * TCK_PERIOD:
+            return None
+        if capture <= tck_rise_after(done_first):
+            return "busy"
+        if capture >= tck_rise_after(done_last) + 3 * TCK_PERIOD:
+            return "done"
+        return "either"
+
+    def status_loop(self, start, loops):
+        """Status captured loops times, six TCK cycles apart, from Run-Test/Idle.
+        Each capture is followed by two shifts that read busy and done, then
+        Update-DR and Select-DR lead straight to the next Capture-DR."""
+        assert self.ir == IR_BIST_STATUS and self.march is not None
+        tms_values = [1, 0]
+        for loop in range(loops):
+            tms_values += [0, 0, 1, 1]
+            tms_values += [1, 0] if loop < loops - 1 else [0]
+        probe = TapOp(start, KIND_RAW, 0, len(tms_values), 0, 0, 0, 0)
+        expect = mask = either = 0
+        for loop in range(loops):
+            capture = STATUS_LOOP_FIRST + STATUS_LOOP_PERIOD * loop
+            state = self.capture_state(probe.rises[capture])
+            busy_bit = 1 << (capture + 1)
+            done_bit = 1 << (capture + 2)
+            if state == "busy":
+                expect |= busy_bit
+                mask |= busy_bit | done_bit
+            elif state == "done":
+                expect |= done_bit
+                mask |= busy_bit | done_bit
+            elif state == "either":
+                either |= busy_bit
+        tms = sum(value << index for index, value in enumerate(tms_values))
+        return self.add(start, KIND_RAW, length=len(tms_values), expect=expect, mask=mask,
+                        tms=tms, either=either)
+
+    def status_loop_start(self, capture_time):
+        """Start cycle of a status loop whose first capture is at capture_time."""
+        first_fall = capture_time - STATUS_LOOP_FIRST * TCK_PERIOD - TCK_PERIOD // 2
+        start = (first_fall - CLOCK_START - CLOCK_HIGH) // CLOCK_PERIOD
+        probe = TapOp(start, KIND_RAW, 0, STATUS_LOOP_FIRST + 1, 0, 0, 0, 0)
+        assert probe.rises[STATUS_LOOP_FIRST] == capture_time, "status loop off the TCK grid"
+        return start
 
     def read_at(self, earliest, capture_from=None, capture_until=None):
         """Start cycle of a 35-bit status DR scan from earliest on whose

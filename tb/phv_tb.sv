@@ -114,7 +114,7 @@ module phv_tb;
     logic [279:0] egress_mem  [0:EGRESS_DEPTH-1];
     logic [315:0] action_mem  [0:ACTION_DEPTH-1];
     logic [91:0]  control_mem [0:CONTROL_DEPTH-1];
-    logic [335:0] tap_mem     [0:TAP_DEPTH-1];
+    logic [399:0] tap_mem     [0:TAP_DEPTH-1];
 
     string test_name;
     string case_folder;
@@ -168,7 +168,7 @@ module phv_tb;
             if (index < EGRESS_DEPTH && egress_mem[index][279:260] == SENTINEL) found[2] = 1;
             if (index < ACTION_DEPTH && action_mem[index][315:296] == SENTINEL) found[3] = 1;
             if (index < CONTROL_DEPTH && control_mem[index][91:72] == SENTINEL) found[4] = 1;
-            if (index < TAP_DEPTH && tap_mem[index][335:316] == SENTINEL) found[5] = 1;
+            if (index < TAP_DEPTH && tap_mem[index][399:380] == SENTINEL) found[5] = 1;
         end
         if (found != 6'b111111) begin
             $display("ERROR case files in %s incomplete (ingress keys egress actions control tap: %b)",
@@ -641,7 +641,7 @@ module phv_tb;
         end
     endtask
 
-    task automatic tap_operation(input logic [335:0] entry, input int number);
+    task automatic tap_operation(input logic [335:0] entry, input logic [63:0] either, input int number);
         int          kind;
         int          length;
         logic [3:0]  instruction;
@@ -652,6 +652,7 @@ module phv_tb;
         logic [63:0] mask;
         int          update_low;
         int          update_high;
+        int          step_edge [0:63];
         kind = int'(entry[315:312]);
         instruction = entry[307:304];
         length = int'(entry[303:296]);
@@ -668,9 +669,18 @@ module phv_tb;
             for (int step = 0; step < length; step++) begin
                 tap_step(entry[step], data_in[step]);
                 data_out[step] = tap_sample;
+                step_edge[step] = tap_edge;
             end
             if ((data_out & mask) !== (expect_out & mask)) begin
                 fail($sformatf("TAP sequence %0d: tdo expected %h seen %h", number, expect_out & mask, data_out & mask));
+            end
+
+            // Captures that must show busy or done
+            for (int step = 1; step < length - 1; step++) begin
+                if (either[step] && data_out[step] !== 1'b1 && data_out[step + 1] !== 1'b1) begin
+                    fail($sformatf("TAP sequence %0d: status captured at core edge %0d shows neither busy nor done",
+                                   number, step_edge[step - 1]));
+                end
             end
             $display("TAP sequence %0d (%0d TCK cycles) tdo %h", number, length, data_out);
             return;
@@ -740,14 +750,14 @@ module phv_tb;
         tap_busy = 0;
         tap_pointer = 0;
         wait (loaded);
-        while (tap_mem[tap_pointer][335:316] != SENTINEL) begin
-            do @(negedge clk); while (cycle < int'(tap_mem[tap_pointer][335:316]));
-            if (cycle != int'(tap_mem[tap_pointer][335:316])) begin
+        while (tap_mem[tap_pointer][399:380] != SENTINEL) begin
+            do @(negedge clk); while (cycle < int'(tap_mem[tap_pointer][399:380]));
+            if (cycle != int'(tap_mem[tap_pointer][399:380])) begin
                 fail($sformatf("TAP operation %0d due at cycle %0d starts late at %0d",
-                               tap_pointer, tap_mem[tap_pointer][335:316], cycle));
+                               tap_pointer, tap_mem[tap_pointer][399:380], cycle));
             end
             tap_busy = 1;
-            tap_operation(tap_mem[tap_pointer], tap_pointer);
+            tap_operation(tap_mem[tap_pointer][399:64], tap_mem[tap_pointer][63:0], tap_pointer);
             tap_busy = 0;
             tap_pointer++;
         end
@@ -840,7 +850,7 @@ module phv_tb;
                                                                egress_mem[egress_pointer][279:260]));
             egress_pointer++;
         end
-        if (tap_busy || tap_mem[tap_pointer][335:316] != SENTINEL) begin
+        if (tap_busy || tap_mem[tap_pointer][399:380] != SENTINEL) begin
             fail($sformatf("TAP operation %0d not finished at the end of the run", tap_pointer));
         end
         if (ingress_mem[ingress_pointer][279:260] != SENTINEL) fail("ingress records left at the end of the run");
