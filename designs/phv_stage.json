@@ -55,6 +55,8 @@
       "+test=tap_states",
       "+test=bist",
       "+test=bist_reset",
+      "+test=bist_stop",
+      "+test=bist_status",
       "+test=clocks"
     ]
   },

@@ -105,6 +105,9 @@ The findings are listed in the table below.
        end.
      - ``+test=bist``, BIST entered and left under traffic, with an
        injected failure and a transfer right after BIST ends.
+       ``+test=bist_stop`` and ``+test=bist_status``, BIST stopped by
+       ``trst_n`` 1 to 18 cycles after it starts, with vectors or
+       profile writes in flight.
    * - R9
      - OpenSTA passes no edge through an ASAP7 clock gate whose test
        enable is held at 1, so the flow's shift hold repair never sees

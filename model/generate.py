@@ -16,7 +16,8 @@ from phv_model import (STAGES, KEY_BYTES, MATCH_DEPENDENT, ACTION_DEPENDENT, CON
                        Block, Timeline, Result, KeyEvent, EgressEvent, encode_packet, offsets_of,
                        get_byte, from_bytes)
 from tap_model import (Tap, TapMachine, IR_IDCODE, IR_BIST_CTRL, IR_BIST_STATUS, IR_BYPASS,
-                       LAST_SAFE_EDGE, MARCH_SETTLE, TCK_PERIOD, tck_rise_after)
+                       LAST_SAFE_EDGE, MARCH_SETTLE, TCK_PERIOD, STATUS_LOOP_PERIOD,
+                       tck_rise_after, core_edge_after, march_after_reset)
 
 COMMAND_LINE = "python3 model/generate.py --out tests/cases"
 DELIVERED_PROFILES = 8
@@ -781,6 +782,114 @@ def run_bist_reset(profiles):
 
 
 # ------------------------------------------------------------------------------
+# BIST stopped early, and its status across the end of a march
+# ------------------------------------------------------------------------------
+
+# Cycles from the edge at which the core sees run to the edge at which it
+# sees run clear again
+EGRESS_STOPS = range(1, 19)
+TILE_STOPS = range(2, 9)
+
+# Packets accepted this many edges before the start fill every delay line,
+# every tile and the egress copy
+FILL_EDGES = 72
+
+# rst_n low to restart a march
+RESTART_CYCLES = 4
+
+
+def start_march(run, cursor):
+    """Writes run. Returns the operation and the edge at which the core sees run."""
+    start_op = run.tap_scan(cursor, IR_BIST_CTRL, 8, 0x01)
+    return start_op, core_edge_after(start_op.update_fall) + 2
+
+
+def stop_by_trst(run, seen, stop):
+    """trst_n low for two cycles, about 2 ns, falling in the cycle before the
+    edge at which the core can first see run clear."""
+    fall = seen + stop - 3
+    run.trst(fall, fall + 2)
+    run.bist.append((seen - 2, seen - 2, fall + 1, fall + 1))
+
+
+def run_bist_stop(profiles):
+    """No profile is enabled, so every vector leaves unchanged and no key is sent."""
+    run = Run("bist_stop", profiles, 11, block_id=2, noise=NOISE_INGRESS, shared=True)
+    edge = run.first_edge
+    cursor = 20
+    for stop in EGRESS_STOPS:
+        start_op, seen = start_march(run, cursor)
+        sparse_traffic(run, edge, seen - FILL_EDGES - 32, 32)
+        run.label(seen - FILL_EDGES, "stop %d" % stop)
+        edge = run.traffic(seen - FILL_EDGES, FILL_EDGES + stop + 40)
+        stop_by_trst(run, seen, stop)
+        cursor = start_op.end + 2
+    run.finish(edge + EGRESS_LATENCY + 56 + 4)
+    return run
+
+
+def run_bist_status(profiles):
+    run = Run("bist_status", profiles, 12, block_id=1, noise=NOISE_INGRESS, shared=True)
+    tap = run.tap
+
+    # Status at every TCK cycle across the end of a march. Each march takes
+    # two captures six TCK cycles apart, one TCK later than in the march
+    # before. Core resets restart the march, each placed so that the march
+    # ends between the same two TCK rises wherever its start falls.
+    start_op, seen = start_march(run, 20)
+    run.label(seen, "status")
+    run.tap_scan(start_op.end + 2, IR_BIST_STATUS)
+    for phase in range(STATUS_LOOP_PERIOD):
+        if phase:
+            fall = core_edge_after(last_capture)
+            while True:
+                _, done_first, done_last = march_after_reset(fall + RESTART_CYCLES)
+                if tck_rise_after(done_first) == tck_rise_after(done_last):
+                    break
+                fall += 1
+            run.core_reset(fall, fall + RESTART_CYCLES)
+
+        _, done_first, done_last = tap.times
+        end_rise = tck_rise_after(done_first)
+        assert end_rise == tck_rise_after(done_last), "march end across a TCK rise"
+        first_capture = end_rise + (phase - STATUS_LOOP_PERIOD) * TCK_PERIOD
+        loop_op = tap.status_loop(tap.status_loop_start(first_capture), 2)
+        last_capture = first_capture + STATUS_LOOP_PERIOD * TCK_PERIOD
+
+    # run cleared
+    fall = loop_op.end + 2
+    run.trst(fall, fall + 2)
+    run.bist.append((seen - 2, seen - 2, fall + 1, fall + 1))
+
+    # Profile writes to every index up to the start, then vectors with every
+    # profile number in every stage, none of which may send a key
+    cursor = fall + 4
+    index = 0
+    for stop in TILE_STOPS:
+        start_op, seen = start_march(run, cursor)
+        run.label(seen - FILL_EDGES, "tiles %d" % stop)
+        for edge in range(seen - FILL_EDGES, seen):
+            run.profile_write(edge, 0xFF, index % 8, 1, run.selects())
+            index += 1
+        stop_by_trst(run, seen, stop)
+        edge = seen + stop + 100
+        for offset in range(40):
+            run.data(edge, [(offset + stage) % 8 for stage in range(STAGES)])
+            edge += 1
+        cursor = start_op.end + 2
+
+    # A stopped march shows neither busy nor done
+    run.tap_scan(cursor, IR_BIST_STATUS, 3)
+
+    # Keys again once the profiles are written
+    run.label(edge, "keys")
+    edge = run.program(edge, run.random_table())
+    edge = run.traffic(edge, 60)
+    run.finish(max(edge + EGRESS_LATENCY + 56 + 4, run.tap.free_from() + 2))
+    return run
+
+
+# ------------------------------------------------------------------------------
 # Capture clocks in test mode
 # ------------------------------------------------------------------------------
 
@@ -861,6 +970,8 @@ RUNS = [
     ("tap_states", run_tap_states),
     ("bist", run_bist),
     ("bist_reset", run_bist_reset),
+    ("bist_stop", run_bist_stop),
+    ("bist_status", run_bist_status),
     ("clocks", run_clocks),
 ]
 

@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-runs_all="workload mixed profiles config reset tap tap_states bist bist_reset clocks"
+runs_all="workload mixed profiles config reset tap tap_states bist bist_reset bist_stop bist_status clocks"
 profiles=""
 rtl_dir="rtl"
 check_cases=0

@@ -112,7 +112,7 @@ Each figure names the run behind it (records in `runs/`).
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL
-of both levels, a ten-run self-checking testbench that passes at
+of both levels, a twelve-run self-checking testbench that passes at
 `PROFILES` 8, 2 and 4, the constraints of both levels in the four modes
 (`func`, `bist`, `shift`, `capture`), the flow of both levels from RTL
 to GDS with its ECO stage, the hand-off views (`make handoff`), and the
