@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# place_top.tcl : clock multiplexers at the clock pin, test_mode buffered
+# place_top.tcl : clock multiplexers, pair resets, port buffers, test_mode
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -35,6 +35,32 @@ if {$placed != 5} {
     utl::error FLW 140 "Placed $placed of the 5 clock multiplexers."
 }
 utl::info FLW 141 [format "Clock multiplexers placed at x = %.3f um." [expr {double($clock_x) / $units}]]
+
+# ------------------------------------------------------------------------------
+# Pair reset registers
+# ------------------------------------------------------------------------------
+
+# Each pair's reset register takes its clock from a branch that starts at the
+# pair's multiplexer (flow/cts_balance.tcl), so it stands beside it. Placed by
+# its data, R34's pair 3 register went 440 um east, toward line 7's BIST bit;
+# the tree stage timed its branch before the wire was buffered, read it 75 ps
+# late at SS and added no delay, and the register came out 24 ps ahead of the
+# tiles' clock pins at FF in shift, where it is the reference of pair 3's port
+# budgets: hold missed by 119.7 ps there, and 3,670 hold buffers went in.
+set reset_y [expr {$mux_y + round(4 * $row_height * $units)}]
+set placed  0
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^pair_release_q(\d)\$} $name -> pair]} {
+        continue
+    }
+    $inst setLocation [expr {$clock_x + round([dict get $offsets $pair] * $units)}] $reset_y
+    $inst setPlacementStatus PLACED
+    incr placed
+}
+if {$placed != 4} {
+    utl::error FLW 144 "Placed $placed of the 4 pair reset registers."
+}
 
 # ------------------------------------------------------------------------------
 # Port buffers

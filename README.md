@@ -153,17 +153,23 @@ two rows of `signoff/pending`.
 
 RTL freeze was declared at commit 8015275 (which registered `block_id`
 in the ingress). Two changes to the shift-clock divider in
-`rtl/phv_clocks.v` followed, each with its reason in its commit, and
-the bench, coverage and mutants were run again on each:
+`rtl/phv_clocks.v` and one to BIST followed, each with its reason in its
+commit, and the bench, coverage and mutants were run again on each:
 
 | Commit | Change | Reason |
 |---|---|---|
 | 40eae1f | the divider takes `clk` through a clock gate that opens only in test mode | top sign-off R15, checks `clocks` and `sdc` (divider flops on the clock pin with no tree, 692.5 ps of port-register skew, `shift_phase` budgets from the pin) |
 | 6e54841 | `shift_phase` ANDed with `test_mode` | tile sign-off R18, check `gatesim` (from seed 2, "shift_phase 11 outside test mode": with no clock edge a simulation that starts the flops at random never clears them) |
+| a3a1bea | each tile pair held in reset, and the egress dropping line 7's reads, from a BIST start until the flag clear has passed; BIST status sent to the TAP as busy-or-done and done | port-level tests: a TAP reset 1 to 17 cycles after a start let vectors in flight leave the egress (one twice) and profile writes in flight load into tiles; one status capture at the end of every march read neither `busy` nor `done` (bench runs `bist_stop` and `bist_status`, which fail on efc3cc7) |
 
-After the second, the top's bench passed all 14 runs, coverage stayed
-at 100% of lines and branches, and mutants passed with one survivor,
-the equivalent one described under known weaknesses.
+After a3a1bea the top's bench passed its 12 runs in sign-off (and
+at `PROFILES` 2 and 4 in `make bench-profiles`), coverage stayed at
+100% of lines and branches (443 and 203), and mutants caught 30 of
+30 and 19 of 20, the survivor the
+equivalent one described under known weaknesses. The change is in the
+top's units alone (`phv_top`, `phv_egress`, `phv_bist`, `phv_tap`), so
+the tile's RTL and flow inputs are unchanged and its stages are reused
+by their manifests.
 
 ## Flow
 
@@ -176,7 +182,7 @@ file hashes in `build/LEVEL/STAGE.manifest`).
 | `synth` | `flow/synth.tcl` | Yosys, clock gates and clock multiplexers as kit cells |
 | `floorplan` | `flow/floorplan_tile.tcl`, `flow/floorplan_top.tcl` | outline, pins on tracks, scan flops swapped in (`flow/scan_swap.tcl`) |
 | `pdn` | `flow/pdn_tile.tcl`, `flow/pdn_top.tcl` | power grid |
-| `place` | `flow/place.tcl`, `flow/place_repair.tcl` | global placement; then, in a session of its own, scan chains stitched by location along bands (`flow/scan_stitch.tcl`), repair with a slew margin, at the top a buffer at every port and the clock multiplexers placed (`flow/place_top.tcl`), detailed placement |
+| `place` | `flow/place.tcl`, `flow/place_repair.tcl` | global placement; then, in a session of its own, scan chains stitched by location along bands (`flow/scan_stitch.tcl`), repair with a slew margin, at the top a buffer at every port and the clock multiplexers and the pair reset registers placed at the clock pin (`flow/place_top.tcl`), detailed placement |
 | `cts` | `flow/cts.tcl`, `flow/cts_balance.tcl`, `flow/hold_mode.tcl` | clock trees, setup and hold repair on propagated clocks; at the top a tap for each unit with a trunk from its clock multiplexer, trees under the taps, pair trunks to the tiles and an early branch for each line's SRAMs, balanced by script at the slow corner; then, at the top, hold repair under the func and shift constraints of sign-off, each in a session with the fast corner alone |
 | `route` | `flow/route.tcl` | global route (stops above the level's overflow limit), repair on its parasitics, detailed route |
 | `eco` | `flow/eco.tcl`, `flow/eco_clocks.tcl`, `flow/hold_mode.tcl`, `flow/eco_hold.tcl` | each level's last repairs on its extracted wires, in sessions: a buffer at every port (the tile; the top buffers its ports at placement), slew, setup and hold repair at both corners (a 30% slew margin at the top); at the top, its clocks on the same extraction (a buffer at the `clk` pin, the pair reset strings spread, a buffer at each tile's `rst_n` pin and a repeater on a long reset wire, every tap and pair trunk delayed to one mean at SS, each SRAM's clock buffer sized for its lead), then hold under sign-off's func and shift constraints, each with the fast corner alone (at the top with the kit's HB4xp67 delay cells as hold buffers, `ECO_HOLD_DELAY_CELLS`); then hold repair under the flow's constraints with the fast corner loaded alone, so that the port budgets' reference register is the one sign-off uses, and every signal wire removed and the design routed again from the incremental global route's guides |
