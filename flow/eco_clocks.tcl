@@ -286,11 +286,16 @@ proc tile_mean {corner} {
 }
 
 # The first repeater of a chain: the one fed from outside the chain and
-# outside the delay buffers
+# outside the delay buffers. Buffers that repair put into the chain are
+# looked through: the tree stage's slew repair put load_slew12405 between
+# clktrunk_top_66 and clktrunk_top_67 (R34), which read as a second head.
 proc chain_head {insts prefix} {
     set heads {}
     foreach inst $insts {
         set driver [upstream $inst]
+        while {$driver ne "" && [regexp {^(load_slew|wire|max_cap|max_length|split|rebuffer)\d+$} [$driver getName]]} {
+            set driver [upstream $driver]
+        }
         if {$driver eq "" || (![string match ${prefix}_* [$driver getName]] &&
                 ![string match clkdelay_* [$driver getName]])} {
             lappend heads $inst
