@@ -48,6 +48,9 @@ R30    phv_top     eco        +20.0       0            +7.3      0         0    
 R31    phv_stage   final      +41.9       0            +0.4      0         0      4,172
 R31    phv_top     eco        +18.4       0            +3.8      0         0      5,964
 R33    phv_top     final      -1.6        -3.1         +7.8      0         0      6,095
+R34    phv_stage   final      +41.9       0            +0.4      0         0      4,172
+R34    phv_top     cts        +13.2       0            -92.9     -         -      -
+R34    phv_top     final      +44.3       0            +3.2      0         0      6,006
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
@@ -143,3 +146,13 @@ final``): the own clock-trees check passes at both corners (SRAM leads
 55.4 to 95.0 ps at SS, 37.9 to 52.1 ps at FF), and the flow's final
 report and sign-off's slack check miss setup by 1.6 ps at SS; no GDS
 or whole sign-off.
+
+R34 is the head with the BIST change (commit a3a1bea) on a new, slower
+machine: the tile from an empty build folder, SIGNOFF PASS with R28's
+figures, and the top from synthesis. Its first top stopped after the
+tree stage (second line: the pair 3 reset register, placed 440 um from
+its clock multiplexer, left pair 3's port budgets 119.7 ps short of hold
+at FF in shift, -92.9 ps after 3,670 hold buffers); the top was run
+again from placement with the pair reset registers at the clock pin,
+and its ECO again after a fix to the clock session (third line).
+

@@ -15,49 +15,37 @@ IEEE 1149.1 TAP and the staggered shift clocks.
 The design is **not signed off** as a whole. Release 1.0 is commit
 d392d18, built by run R28: `make signoff` from a clean checkout of that
 commit on an empty build folder, 4 h 35 min on 15 cores, then
-`make handoff` (about 10 min). The flow of this repository's head was
-run as R31: `make signoff` in a clone of commit c640938 with R28's
-build folders copied in, so that by their manifests the tile's stages
-and the top's synthesis were reused, and the tile's views, both
-sign-offs, the top from floorplan to GDS and the own checks ran again.
-The tile is signed off: SIGNOFF PASS in its four modes (R31, with the
-figures of R20, R22 and R28). The top gives SIGNOFF OPEN (27 checks
-passed, R28 and R31), where every check passes but the macro overlap,
-which stands under its `tool:` row: sign-off compares bounding boxes,
-and each SRAM in a tile's notch reads as overlapping that tile. Of the
-project's own checks on R31 one fails: the SRAM clock lead at SS
-(u_line1 at 108.7 to 112.8 ps against 60 +- 36 ps; every lead passes at
-FF), listed in `signoff/pending`. The hold-buffer share (7.21% in func)
-and flat timing across both levels (setup +17.7 ps at SS, hold +3.8 ps
-at FF), which failed on R28, pass on R31: its top's ECO takes the kit's
-delay cells as hold buffers with a 30% slew margin, and the tile's
-views hold setup values at the transitions that the routed top gives
-the tiles' pins. The figures below come from R31 unless a row names
-another run.
+`make handoff` (about 10 min). On that release the tile is signed off
+and the top gives SIGNOFF OPEN, where every check passes but the macro
+overlap, which stands under its `tool:` row: sign-off compares bounding
+boxes, and each SRAM in a tile's notch reads as overlapping that tile.
 
-The same flow from a clean checkout was started as R32 (commit
-1ebbab4, empty build folder) on a slower machine, 15 cores at 2.0 GHz:
-the tile's flow and its SIGNOFF PASS came out with R28's figures, but
-every stage took 1.7 to 2.9 times as long as in R28, and the run was
-stopped after 4 h 07 min in the top's ECO (its route stage had taken
-1 h 55 min), before the top's sign-off. At those stage times a whole
-`make signoff` takes about ten hours on such a machine, over the
-six-hour target below. The head differs from that flow only in the
-tile's thread count (`TILE_THREADS` 14 for 8), at which the tile's
-route stage gave the same database in two thirds of the time (R32).
+The head differs from the release in these ways. The tile's views hold
+setup values at the transitions that the routed top gives the tiles'
+pins, and the top's ECO takes the kit's delay cells as hold buffers (run
+R31, on which the top again gave SIGNOFF OPEN and every own check but
+the SRAM clock lead passed). Each SRAM is mirrored about the x axis, so
+that its clock pins lie 2.4 um above the strip where their buffers
+stand (R33), which brought the SRAM clock lead inside its window at
+both corners. The RTL discards every transfer in flight at a BIST
+start whatever the stop time, and its BIST status never reads both
+`busy` and `done` clear (commit a3a1bea, see RTL freeze). And the
+pair reset registers stand beside their clock multiplexers, and the
+top's ECO repairs setup with a 20 ps margin (R34).
 
-The head's top differs from R31's in its floorplan: each SRAM is
-mirrored about the x axis, so that its clock pins lie 2.4 um above the
-strip where their buffers stand, instead of 25.6 um up its side (run
-R33). That wire's RC delay, the same at SS and FF, had stretched the
-SRAM clock lead between the corners. R33 ran the head's top from
-floorplan to its final database on R32's tile: the own clock-trees
-check then passes at both corners (SRAM leads 55.4 to 95.0 ps at SS and
-37.9 to 52.1 ps at FF, on sign-off's parasitics), but the flow's final
-report and sign-off's slack check miss setup by 1.6 ps at SS in func and
-bist on two ingress-to-scheduler paths (hold +4.5 ps at FF), and the
-head's top has had no GDS, whole sign-off or other own check yet. The
-top figures below are R31's unless a row names R33.
+Run R34 built the head on a slower machine (15 cores of an AMD EPYC
+under KVM, whose stage times are close to those that R32 measured at
+1.7 to 2.9 times R28's on a 2.0 GHz Xeon):
+the tile from an empty build folder, whose RTL and flow inputs the BIST
+change leaves alone, to SIGNOFF PASS with R28's figures, and the top
+from synthesis to GDS: sign-off's slack check passes in all four modes
+(setup +44.3 ps at SS, hold +3.2 ps at FF), the BIST and reset
+simulations of the final netlists pass, and two own checks miss at the
+top, the SRAM clock lead at SS (u_line5 1.4 ps over its window) and
+the hold-buffer share over all modes (8.03% against 8%). No other
+sign-off check and no whole `make signoff` has run on the head.
+The top figures below are R31's (the RTL and floorplan before those
+changes) unless a row names R33 or R34.
 
 ## Targets and results
 
@@ -67,47 +55,47 @@ Each figure names the run behind it (records in `runs/`).
 |---|---|---|---|
 | Throughput | 1 vector per cycle | 1.000 | bench `+test=workload` |
 | Tile cells (planned, then corrected) | 25,000 planned; 50,000 ceiling | 24,296 after synthesis | R28 sign-off (R03 the same) |
-| Top cells of its own | 18,000 planned; 36,000 ceiling | 21,505 after synthesis | R31 sign-off (R08: 21,560) |
-| Tile outline (die area) | 9,900 to 10,200 um2 | 10,044 um2 (118.098 x 85.050 um) | R28 sign-off (R20, R22 the same) |
-| Tile setup WNS / TNS, func and bist, SS / FF | 0 | +41.9 ps / 0; +261.2 ps at FF | R28 sign-off (R20, R22 the same) |
-| Tile setup WNS, shift and capture, SS / FF | 0 | +932.3 ps / +1,061.4 ps | R28 sign-off (R20, R22 the same) |
-| Tile hold WNS, every mode, SS / FF | 0 | +21.5 ps / +0.4 ps, TNS 0 | R28 sign-off (R20, R22 the same) |
-| Tile max slew, capacitance, port buffers | 0.32 ns; a buffer at every port | pass | R28 sign-off (R20, R22 the same) |
-| Tile DRC / LVS | clean | pass / pass | R28 sign-off (R20, R22 the same) |
+| Top cells of its own | 18,000 planned; 36,000 ceiling | 21,561 after synthesis (R31: 21,505) | R34 synthesis (R08: 21,560) |
+| Tile outline (die area) | 9,900 to 10,200 um2 | 10,044 um2 (118.098 x 85.050 um) | R34 sign-off (R20, R22, R28 the same) |
+| Tile setup WNS / TNS, func and bist, SS / FF | 0 | +41.9 ps / 0; +261.2 ps at FF | R34 sign-off (R20, R22, R28 the same) |
+| Tile setup WNS, shift and capture, SS / FF | 0 | +932.3 ps / +1,061.4 ps | R34 sign-off (R20, R22, R28 the same) |
+| Tile hold WNS, every mode, SS / FF | 0 | +21.5 ps / +0.4 ps, TNS 0 | R34 sign-off (R20, R22, R28 the same) |
+| Tile max slew, capacitance, port buffers | 0.32 ns; a buffer at every port | pass | R34 sign-off (R20, R22, R28 the same) |
+| Tile DRC / LVS | clean | pass / pass | R34 sign-off (R20, R22, R28 the same) |
 | Tile utilization over the L rows | 52%, one point either way | 53.0% with taps | R28, `layout-figures` (R20, R22 the same) |
-| Tile static IR drop, workload | 0.6% | 0.403% VDD, 0.388% VSS | R28 sign-off (R20, R22 the same) |
+| Tile static IR drop, workload | 0.6% | 0.403% VDD, 0.388% VSS | R34 sign-off (R20, R22, R28 the same) |
 | Tile static IR drop, shift | 0.6% | 0.053% VDD, 0.048% VSS | R28, `ir-shift` (R20, R22 the same) |
-| Tile power, workload | | 20.0 mW | R28 sign-off (R20, R22 the same) |
+| Tile power, workload | | 20.0 mW | R34 sign-off (R20, R22, R28 the same) |
 | Tile clock tree, slow / fast | | 225.4 to 262.3 ps (skew 36.9) / 129.6 to 161.8 ps (skew 32.2) | R28, `clock-trees` (R20, R22 the same) |
-| `make signoff` from a clean checkout | within a session's 6 hours | 4 h 35 min: tile 38 min, top 1 h 45 min, top sign-off 1 h 49 min, own checks 23 min (R28); on a slower machine (15 cores at 2.0 GHz) not ended within a session: tile 1 h 33 min, tile sign-off 52 min, top to the end of its route stage 2 h 23 min; about ten hours projected, **missed** there | R28, R32 |
+| `make signoff` from a clean checkout | within a session's 6 hours | 4 h 35 min: tile 38 min, top 1 h 45 min, top sign-off 1 h 49 min, own checks 23 min (R28); on slower machines not run whole: tile 1 h 33 min at 8 threads and 1 h 13 min at 14, tile sign-off 52 and 53 min, the top's stages from synthesis to GDS 2 h 25 min (R34, without its restarts), so that with a top sign-off at twice R28's time a whole run takes about eight hours there, **missed** | R28, R32, R34 |
 | Hold-buffer share of cell area, tile | under 8% | 2.99% func, 3.25% shift, 6.16% all | R28, `layout-figures` (R20, R22 the same) |
-| SLVT share of cells | at most 32% | tile 1.1%, top 3.4% | R31, `layout-figures` |
-| Scan chains | 36, within 10% at each level | tile 4 x 1,203; top 1,545 to 1,546 | R28, `layout-figures`, stitch report |
+| SLVT share of cells | at most 32% | tile 1.1%, top 3.3% | R28 and R34, `layout-figures` |
+| Scan chains | 36, within 10% at each level | tile 4 x 1,203; top 1,546 to 1,547 | R28 and R34, `layout-figures`, stitch report |
 | Tile scan wiring | | 16,274 um of SI links, longest 43.8 um (R12: 96,854 um, 76.1 um) | R18 placement |
 | Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.1 to +9.1 ps (455 buffers) and shift +4.5 to +10.0 ps (621) | R28 |
 | Top setup / hold at global route (estimate) | 0 | +7.0 ps / +26.8 ps SS, +0.3 ps FF | R28 |
 | Top global-route overflow | 0 | 0, with clock nets on M6 and M7, before and after the repair at global route (R17 on R12's tile: 123) | R28 |
-| Top detailed route | 0 violations | 1 left after 64 iterations, 1 h 04 min at 10 threads, which the ECO's route of every wire clears (R28: 0 after 41, 38 min at 12; R32, on the slower machine: 1 left, 1 h 35 min at 12, 34 min of it in one iteration; R33 with the head's limit of 20: 1 left, 1 h 04 min at 12 on that machine) | R31, R32, R33 |
-| Top ECO detailed route | 0 violations | 0 after 31 iterations, 40 min at 10 threads (R28: 0 after 25, 35 min at 12; R30: 0 after 32; R33: 0 after 17, 59 min at 12 on the slower machine) | R31, R33 |
-| Top setup WNS / TNS, SS / FF | 0 | func and bist +18.4 ps / 0, +249.4 ps at FF; shift and capture +338.1 ps / 0, +573.5 ps at FF (R28: +0.9 ps at SS on the earlier views; R33, the head's floorplan: -1.6 ps / -3.1 ps at SS in func and bist, two ingress-to-scheduler endpoints, **missed**, sign-off's slack check alone) | R31 sign-off, R33 |
-| Top hold, shift and capture, SS / FF | 0 | +28.7 ps / +3.8 ps, TNS 0 | R31 sign-off |
-| Top hold, func and bist, SS / FF | 0 | +28.7 ps / +3.8 ps, TNS 0 (R25: -11.6 ps at FF on the egress copy) | R31 sign-off |
+| Top detailed route | 0 violations | 0 after 10 iterations, the stage 54 min at 12 threads on the slower machine (R31: 1 left after 64, which the ECO's route of every wire clears; R28: 0 after 41, 38 min at 12; R32: 1 left, 1 h 35 min at 12; R33 with the limit of 20: 1 left, 1 h 04 min at 12) | R34, R31, R32, R33 |
+| Top ECO detailed route | 0 violations | 0 after 9 iterations, 44 min at 12 threads on the slower machine (R31: 0 after 31, 40 min at 10; R28: 0 after 25, 35 min at 12; R33: 0 after 17, 59 min at 12) | R34, R31, R33 |
+| Top setup WNS / TNS, SS / FF | 0 | func and bist +44.3 ps / 0, +290.8 ps at FF; shift and capture +209.9 ps / 0, +517.7 ps at FF, sign-off's slack check alone (R31: +18.4 ps at SS with every check; R33: -1.6 ps / -3.1 ps at SS in func and bist, **missed**, with the ECO's setup margin of 10 ps) | R34 slack check, R31 sign-off, R33 |
+| Top hold, shift and capture, SS / FF | 0 | +18.8 ps / +3.2 ps, TNS 0 (R31: +28.7 ps / +3.8 ps) | R34 slack check, R31 sign-off |
+| Top hold, func and bist, SS / FF | 0 | +18.8 ps / +4.3 ps, TNS 0 (R31: +28.7 ps / +3.8 ps; R25: -11.6 ps at FF on the egress copy) | R34 slack check, R31 sign-off |
 | Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R31 sign-off `electrical` (R30 the same) |
 | Top DRC / LVS | clean | pass (R15: 82,661 V6 markers) / pass | R31 sign-off |
 | Top static IR drop, workload, with 50 um bumps | 1.8% | 1.248% VDD, 1.335% VSS | R31 sign-off (R28 the same) |
 | Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R28, `ir-shift` |
-| Top clock trees, domain means, SS / FF | within 30 ps | 632.8 to 639.5 ps (spread 6.7) / 393.4 to 402.1 ps (spread 8.7), routed (R28: 17.2 / 16.8) | R31, `clock-trees` |
-| Top port registers from their tree's mean | 5% of the period | within 27.5 ps at SS and 22.8 ps at FF | R31, `clock-trees`; sign-off `clocks` |
-| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 55.4 to 95.0 ps / 37.9 to 52.1 ps, pass, on sign-off's parasitics of the routed top with mirrored SRAMs (R31: 46.0 to 112.8 ps, u_line1 over 96, failed / 29.4 to 58.6 ps) | R33, `clock-trees` |
-| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.4% of the rows, SLVT 3.4%, hold buffers 7.21% func and 0.66% shift, 7.59% over the modes (R28 with BUFx2: 11.02% func, failed) | R31, `layout-figures` |
+| Top clock trees, domain means, SS / FF | within 30 ps | 574.9 to 603.3 ps (spread 28.4) / 365.4 to 380.0 ps (spread 14.6), routed (R31: 6.7 / 8.7; R28: 17.2 / 16.8) | R34, `clock-trees` |
+| Top port registers from their tree's mean | 5% of the period | within 25.3 ps at SS and 21.3 ps at FF (R31: 27.5 and 22.8) | R34, `clock-trees`; sign-off `clocks` on R31 |
+| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 65.4 to 97.4 ps at SS, u_line5 at 93.3 to 97.4 ps, **missed** / 39.9 to 52.5 ps, pass, on the flow's final parasitics of the head's top (R33: 55.4 to 95.0 ps / 37.9 to 52.1 ps, pass; R31: 46.0 to 112.8 ps, u_line1 over 96, failed / 29.4 to 58.6 ps) | R34, R33, R31, `clock-trees` |
+| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.5% of the rows, SLVT 3.3%, hold buffers 7.52% func and 0.56% shift, 8.03% over the modes, which the check holds to 8% as well, **missed** (R31: 7.21%, 0.66% and 7.59%; R28 with BUFx2: 11.02% func, failed) | R34, `layout-figures` |
 | Flat timing across both levels | 0 | pass in all eight runs: setup +17.7 ps at SS in func and bist, hold +3.8 ps at FF in every mode (R28: setup -5.8 ps at SS into tile 0's reset) | R31 netlists, `flat-timing` |
 | Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R31 sign-off (R22 floorplan the same) |
 | Scan shift, final netlists | every chain | 36 chains, 44,678 flops in their described order | R31, `scan-shift` |
-| Reset, four-state, final netlists | no control output unknown | pass | R31, `reset-four-state` |
+| Reset, four-state, final netlists | no control output unknown | pass | R34, `reset-four-state` (R31 the same) |
 | `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,456.7 ps | R28, `scan-enable-settle` |
 | Bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20 (the survivor equivalent); tile 29 of 30, 19 of 20 | `signoff --only mutants` in `make ci` |
-| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R31 netlists, `bist-netlist` |
+| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R34 netlists, `bist-netlist` (R31 the same) |
 
 ## Status
 
@@ -122,32 +110,23 @@ Closed: the tile, signed off in R20 (setup +41.9 ps at SS, hold +0.4 ps
 at FF, DRC, LVS, IR and gate-level simulation clean), its ECO stage with
 the hold round at the fast corner alone.
 
-Open: the top. Its sign-off gives SIGNOFF OPEN with 27 checks passed
-(R28, and R31 on this repository's flow): setup, hold, slew, port
+Open: the top. Its sign-off gave SIGNOFF OPEN with 27 checks passed on
+R28 and R31 (RTL of efc3cc7 and earlier): setup, hold, slew, port
 buffers, clock skew and slew, DRC, LVS, IR, power, routing and the rest
-pass in all four modes at SS and FF, and only the macro overlap's
-`tool:` row is left. Of the own checks on R31, the SRAM clock lead
-fails at SS: u_line1's four SRAMs lead their write registers by 108.7
-to 112.8 ps against 60 +- 36 ps, where the ECO's clock session, sizing
-on its first extraction, read 86.5 to 93.1 ps; every lead passes at FF
-(29.4 to 58.6 ps). With the SRAMs mirrored (R33) the leads pass at both
-corners, 1.0 ps inside the window at SS, and setup misses by 1.6 ps at
-SS in the flow's final report and in sign-off's slack check, the one
-check of sign-off run on that top. The hold-buffer share (7.21% in func, 0.66% in
-shift) and flat timing across both levels (setup +17.7 ps at SS, hold
-+3.8 ps at FF, all eight runs) pass, where R28 failed both. The domain
-means lie within 6.7 ps at SS and 8.7 ps at FF.
-
-Release 1.0: commit d392d18, run R28 (`make signoff` from a clean
-checkout, 4 h 35 min, exit status 1 on its own checks; `make handoff`
-after it, about 10 min). The tile is signed off; the top is not. The
-commits after it turn the ECO's delay cells on (`ECO_HOLD_DELAY_CELLS`,
-with the ECO's slew margin raised from 20% to 30%; runs R29 and R30)
-and write the tile's views with the transitions that the routed top
-gives the tiles' pins (run R31). R31 reused R28's tile databases and
-top synthesis through the stage manifests, so `make signoff` from a
-clean checkout has not been run on this flow; the open items are the
-two rows of `signoff/pending`.
+passed in all four modes at SS and FF, and only the macro overlap's
+`tool:` row was left. The head's top (R34, with the BIST change) has
+been through its flow to GDS, with setup +44.3 ps at SS and hold +4.6 ps
+at FF in the flow's final report, and sign-off's slack check passes in
+all four modes at SS and FF (setup +44.3 ps at SS in func and bist,
++209.9 ps in shift and capture; hold +18.8 ps at SS, +4.3 ps at FF in
+func and bist and +3.2 ps in shift and capture). Its other sign-off
+checks have not been run on it. Of the own checks on R34, the BIST and
+four-state reset simulations of the final netlists pass, and the clock
+trees fail at SS on the SRAM clock lead: u_line5's four SRAMs lead their
+write registers by 93.3 to 97.4 ps against 60 +- 36 ps, where the ECO's
+clock session read 78.3 to 79.0 ps (R33's u_line5 passed at 95.0 ps
+after the same growth). The hold-buffer share and flat timing were last
+run on R31, where both passed.
 
 ## RTL freeze
 
@@ -215,7 +194,14 @@ write-bus registers, as the ECO's clock session reads it, and on the
 registers that start the SRAM's own inputs, as `clock-trees` reads it
 (usage in its header; R32).
 
-Last results (R31, `make signoff`): scan shift passed through all 36
+On R34 (the head's top, checks run by hand on its final databases):
+`bist-netlist` and `reset-four-state` passed, `clock-trees` failed at
+SS on u_line5's SRAM lead (93.3 to 97.4 ps, over 96) and passed at FF,
+and `layout-figures` failed on the hold-buffer share over all modes
+(8.03%, func 7.52% and shift 0.56% passing); the other own checks were
+not run on it.
+
+Last results of a whole run (R31, `make signoff`): scan shift passed through all 36
 chains (44,678 flops in their described order; the tile alone 4,812),
 the four-state reset check and the BIST netlist check passed (clean
 march passes, SRAM 22 alone fails with the fault), `scan-enable-settle`
@@ -258,6 +244,12 @@ must give CANNOT RUN. These self-tests need final netlists, so they run
 through make and not in `make ci`.
 
 ## Sign-off
+
+`signoff run signoff/phv_stage.toml --record -j 3` on the tile of R34
+(built from an empty folder, with the lock compared) ended in SIGNOFF
+PASS with 27 checks passed after 53 min, every figure equal to R28's.
+On R34's top only `signoff run signoff/phv_top.toml --only slack -j 8`
+ran: PASS, 84 of 84 items (39 min).
 
 `signoff run signoff/phv_stage.toml --record -j 3` on the tile of R28
 (built from an empty folder by `make signoff`) ended in SIGNOFF PASS
