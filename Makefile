@@ -326,13 +326,18 @@ eco: $(BUILD_DIR)/eco.odb
 # Fill, final database, netlist and DEF
 # ------------------------------------------------------------------------------
 
-FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_SOURCE).odb $(OPENROAD_COMMON) flow/final.tcl $(SDC) $(SDC_FILES)
+# With FINAL_SRAM_TRIM = 1, the SRAM clock leaves first take the threshold
+# flavour that centres their lead on the routed database
+# (flow/sram_trim.tcl, which saves eco_trim), and the final stage reads that
+FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_SOURCE).odb $(OPENROAD_COMMON) flow/final.tcl \
+	$(if $(filter 1,$(FINAL_SRAM_TRIM)),flow/sram_trim.tcl flow/cts_balance.tcl) $(SDC) $(SDC_FILES)
 
 $(BUILD_DIR)/final.manifest: FORCE $(BUILD_DIR)/$(FINAL_SOURCE).odb
 	$(call manifest,FINAL,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.manifest | $(KIT_FILES)
-	$(call openroad_run,flow/final.tcl,final)
+	$(if $(filter 1,$(FINAL_SRAM_TRIM)),$(call openroad_run,flow/sram_trim.tcl,sram_trim))
+	$(if $(filter 1,$(FINAL_SRAM_TRIM)),export FINAL_SOURCE=eco_trim &&) $(call openroad_run,flow/final.tcl,final)
 
 final: $(BUILD_DIR)/final.odb
 

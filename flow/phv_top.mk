@@ -208,6 +208,14 @@ ECO_SRAM_BUFFERS       = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 # The final stage reads the ECO's database (R22: the ECO routed the top
 # again with 0 violations after its hold rounds)
 FINAL_SOURCE     = eco
+# Each SRAM clock leaf in the flavour (of FINAL_SRAM_TRIM_FLAVOURS) whose
+# leads miss the window's middle least at SS and FF on the routed database,
+# keeping FINAL_SRAM_TRIM_HOLD_PS of hold slack at the SRAM's inputs
+# (flow/sram_trim.tcl): the reroute of every wire after the ECO's clock
+# session moved u_line5's lead from 75.2 to 95.2 ps at SS in R34
+FINAL_SRAM_TRIM          = 1
+FINAL_SRAM_TRIM_FLAVOURS = L R SL
+FINAL_SRAM_TRIM_HOLD_PS  = 10
 FINAL_FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
 FINAL_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 GDS_MACRO_LEFS   = $(SRAM_LEF) $(FLOORPLAN_TILE_LEF)
