@@ -31,7 +31,11 @@ load_stage $::env(FINAL_SOURCE)
 read_constraints_built
 set_parasitics
 
-# Extracted as the final stage extracts
+# Extracted as the final stage extracts. Extraction rewrites the database's
+# wires in its own order, and a DEF written after it streamed to a GDS that
+# lost wires and vias (the first R35: 5 shapes missing, M2 and M3 spacing
+# and V1 enclosure errors in sign-off's DRC), so this session only measures:
+# the chosen flavours are applied to a fresh copy of the database at the end
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FINAL_RCX_RULES)
 write_spef $build/sram_trim.spef
@@ -40,7 +44,7 @@ foreach corner $::env(CORNERS) {
 }
 foreach corner {slow fast} {
     if {$corner ni $::env(CORNERS)} {
-        utl::error FLW 191 "sram_trim.tcl needs the slow and fast corners, not '$::env(CORNERS)'."
+        utl::error FLW 207 "sram_trim.tcl needs the slow and fast corners, not '$::env(CORNERS)'."
     }
 }
 
@@ -76,18 +80,18 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[llength $clocks] != 1 || ![dict exists $writers $line]} {
-        utl::error FLW 192 "[$inst getName] drives [llength $clocks] SRAM write clocks, or its line has no write registers."
+        utl::error FLW 208 "[$inst getName] drives [llength $clocks] SRAM write clocks, or its line has no write registers."
     }
     lappend leaves [list $inst $line [lindex $clocks 0] [lindex $srams 0]]
 }
 if {[llength $leaves] != 32} {
-    utl::error FLW 193 "Found [llength $leaves] SRAM leaf clock buffers, not 32."
+    utl::error FLW 209 "Found [llength $leaves] SRAM leaf clock buffers, not 32."
 }
 
 # The master of a cell in another flavour: the kit names the flavour last
 proc flavour_of {master} {
     if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
-        utl::error FLW 194 "[$master getName] has no threshold flavour in its name."
+        utl::error FLW 210 "[$master getName] has no threshold flavour in its name."
     }
     return $flavour
 }
@@ -95,7 +99,7 @@ proc in_flavour {master flavour} {
     regsub {_(L|R|SL)$} [$master getName] "_$flavour" name
     set found [[ord::get_db] findMaster $name]
     if {$found eq "NULL"} {
-        utl::error FLW 195 "No master $name."
+        utl::error FLW 211 "No master $name."
     }
     return $found
 }
@@ -120,7 +124,7 @@ proc measure {entry} {
         }
     }
     if {$hold eq ""} {
-        utl::error FLW 196 "No timed input of [$sram getName]."
+        utl::error FLW 212 "No timed input of [$sram getName]."
     }
     return [list {*}$leads $hold]
 }
@@ -203,10 +207,36 @@ set handle [open $reports/sram_trim.txt w]
 puts $handle [join $lines \n]
 close $handle
 foreach text $lines {
-    utl::info FLW 197 $text
+    utl::info FLW 213 $text
 }
 if {$setup_after < min(0.0, $setup_before) || $hold_after < min(0.0, $hold_before)} {
-    utl::error FLW 198 "The flavour swaps left setup or hold slack below zero."
+    utl::error FLW 214 "The flavour swaps left setup or hold slack below zero."
 }
 
-save_stage eco_trim
+# The same masters on a fresh copy of the routed database, which keeps its
+# wires as the ECO wrote them
+set chosen [dict create]
+foreach entry $leaves {
+    set inst [lindex $entry 0]
+    dict set chosen [$inst getName] [[$inst getMaster] getName]
+}
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $build/$::env(FINAL_SOURCE).odb
+set copy_block [[$copy getChip] getBlock]
+set swapped 0
+dict for {name master_name} $chosen {
+    set inst   [$copy_block findInst $name]
+    set master [$copy findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        utl::error FLW 215 "$name or $master_name not found in the copy of the database."
+    }
+    if {[[$inst getMaster] getName] ne $master_name} {
+        $inst swapMaster $master
+        incr swapped
+    }
+}
+if {$swapped != $changed} {
+    utl::error FLW 216 "$swapped flavour swaps made on the copy, $changed chosen."
+}
+odb::write_db $copy $build/eco_trim.odb
+utl::info FLW 217 "$swapped SRAM clock leaves swapped on a copy of $::env(FINAL_SOURCE).odb, saved as eco_trim.odb."
