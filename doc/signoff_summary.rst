@@ -1,6 +1,6 @@
 .. Written by scripts/signoff_summary.py from the sign-off reports in build/signoff/LEVEL
    and the own checks in build/checks/layout. It is regenerated, not edited, with
-   make signoff-summary RUN=R31
+   make signoff-summary RUN=R34
 
 =====================================
 Quarry-PHV Sign-off Summary
@@ -16,8 +16,8 @@ The sign-off verdict of each level is given below.
 ============= === ================ ================
 Level         Run Sign-off verdict Sign-off version
 ============= === ================ ================
-``phv_stage`` R31 PASS             1.6d
-``phv_top``   R31 OPEN             1.6d
+``phv_stage`` R34 PASS             1.6d
+``phv_top``   R34 OPEN             1.6d
 ============= === ================ ================
 
 The reports qualify their figures as follows. Figures that rest on these views are estimates.
@@ -34,37 +34,37 @@ Setup figures cover every register data and recovery pin and every output port, 
 2.1 ``phv_stage``
 -----------------
 
-The timing of ``phv_stage`` in each mode is given below (run R31).
+The timing of ``phv_stage`` in each mode is given below (run R34).
 
 ======= ====== ============== ============== ============ ============= ============= =========== ===
 Mode    Corner Setup WNS (ps) Setup TNS (ps) Setup misses Hold WNS (ps) Hold TNS (ps) Hold misses Run
 ======= ====== ============== ============== ============ ============= ============= =========== ===
-func    SS     +41.9          0              0 of 10,120  +21.5         0             0 of 10,120 R31
-func    FF     +261.2         0              0 of 10,120  +0.4          0             0 of 10,120 R31
-bist    SS     +41.9          0              0 of 10,120  +21.5         0             0 of 10,120 R31
-bist    FF     +261.2         0              0 of 10,120  +0.4          0             0 of 10,120 R31
-shift   SS     +932.3         0              0 of 10,120  +21.5         0             0 of 10,120 R31
-shift   FF     +1,061.4       0              0 of 10,120  +0.4          0             0 of 10,120 R31
-capture SS     +932.3         0              0 of 10,120  +21.5         0             0 of 10,120 R31
-capture FF     +1,061.4       0              0 of 10,120  +0.4          0             0 of 10,120 R31
+func    SS     +41.9          0              0 of 10,120  +21.5         0             0 of 10,120 R34
+func    FF     +261.2         0              0 of 10,120  +0.4          0             0 of 10,120 R34
+bist    SS     +41.9          0              0 of 10,120  +21.5         0             0 of 10,120 R34
+bist    FF     +261.2         0              0 of 10,120  +0.4          0             0 of 10,120 R34
+shift   SS     +932.3         0              0 of 10,120  +21.5         0             0 of 10,120 R34
+shift   FF     +1,061.4       0              0 of 10,120  +0.4          0             0 of 10,120 R34
+capture SS     +932.3         0              0 of 10,120  +21.5         0             0 of 10,120 R34
+capture FF     +1,061.4       0              0 of 10,120  +0.4          0             0 of 10,120 R34
 ======= ====== ============== ============== ============ ============= ============= =========== ===
 
 2.2 ``phv_top``
 ---------------
 
-The timing of ``phv_top`` in each mode is given below (run R31).
+The timing of ``phv_top`` in each mode is given below (run R34).
 
 ======= ====== ============== ============== ============ ============= ============= =========== ===
 Mode    Corner Setup WNS (ps) Setup TNS (ps) Setup misses Hold WNS (ps) Hold TNS (ps) Hold misses Run
 ======= ====== ============== ============== ============ ============= ============= =========== ===
-func    SS     +18.4          0              0 of 23,351  +28.7         0             0 of 23,277 R31
-func    FF     +249.4         0              0 of 23,351  +3.8          0             0 of 23,277 R31
-bist    SS     +18.4          0              0 of 23,351  +28.7         0             0 of 23,277 R31
-bist    FF     +249.4         0              0 of 23,351  +3.8          0             0 of 23,277 R31
-shift   SS     +338.1         0              0 of 23,360  +28.7         0             0 of 23,269 R31
-shift   FF     +573.5         0              0 of 23,360  +3.8          0             0 of 23,269 R31
-capture SS     +338.1         0              0 of 23,360  +28.7         0             0 of 23,269 R31
-capture FF     +573.5         0              0 of 23,360  +3.8          0             0 of 23,269 R31
+func    SS     +44.3          0              0 of 23,361  +18.8         0             0 of 23,287 R34
+func    FF     +290.8         0              0 of 23,361  +4.3          0             0 of 23,287 R34
+bist    SS     +44.3          0              0 of 23,361  +18.8         0             0 of 23,287 R34
+bist    FF     +290.8         0              0 of 23,361  +4.3          0             0 of 23,287 R34
+shift   SS     +209.9         0              0 of 23,374  +18.8         0             0 of 23,279 R34
+shift   FF     +517.7         0              0 of 23,374  +3.2          0             0 of 23,279 R34
+capture SS     +209.9         0              0 of 23,374  +18.8         0             0 of 23,279 R34
+capture FF     +517.7         0              0 of 23,374  +3.2          0             0 of 23,279 R34
 ======= ====== ============== ============== ============ ============= ============= =========== ===
 
 3 Hold Buffers
@@ -75,13 +75,13 @@ Hold buffers are counted by the layout check, which assigns each buffer to the f
 ============= =================== ======= ========== ========= ========= ===== ===
 Level         Modes               Buffers Area (um2) Share (%) Limit (%) Check Run
 ============= =================== ======= ========== ========= ========= ===== ===
-``phv_stage`` func, bist, capture 1709    124.59     2.99      8.0       PASS  R31
-``phv_stage`` shift               1860    135.59     3.25      8.0       PASS  R31
-``phv_top``   func, bist, capture 4664    411.94     7.21      8.0       PASS  R31
-``phv_top``   shift               501     37.81      0.66      8.0       PASS  R31
+``phv_stage`` func, bist, capture 1709    124.59     2.99      8.0       PASS  R34
+``phv_stage`` shift               1860    135.59     3.25      8.0       PASS  R34
+``phv_top``   func, bist, capture 5200    432.71     7.52      8.0       PASS  R34
+``phv_top``   shift               416     32.19      0.56      8.0       PASS  R34
 ============= =================== ======= ========== ========= ========= ===== ===
 
-The total of hold buffers is 3,525 in ``phv_stage`` and 4,944 in ``phv_top``.
+The total of hold buffers is 3,525 in ``phv_stage`` and 5,583 in ``phv_top``.
 
 4 Static IR Drop
 ================
@@ -91,14 +91,14 @@ The static drop of each rail is given below for the workload (sign-off's power r
 ============= ======== ==== ========= ======== ========= ===
 Level         Activity Rail Drop (mV) Drop (%) Limit (%) Run
 ============= ======== ==== ========= ======== ========= ===
-``phv_stage`` workload VDD  2.82      0.403    0.6       R31
-``phv_stage`` workload VSS  2.71      0.388    0.6       R31
-``phv_stage`` shift    VDD  0.37      0.053    0.6       R31
-``phv_stage`` shift    VSS  0.34      0.048    0.6       R31
-``phv_top``   workload VDD  8.74      1.248    1.8       R31
-``phv_top``   workload VSS  9.34      1.335    1.8       R31
-``phv_top``   shift    VDD  3.12      0.446    1.8       R31
-``phv_top``   shift    VSS  3.27      0.467    1.8       R31
+``phv_stage`` workload VDD  2.82      0.403    0.6       R34
+``phv_stage`` workload VSS  2.71      0.388    0.6       R34
+``phv_stage`` shift    VDD  0.37      0.053    0.6       R34
+``phv_stage`` shift    VSS  0.34      0.048    0.6       R34
+``phv_top``   workload VDD  8.70      1.243    1.8       R34
+``phv_top``   workload VSS  9.25      1.321    1.8       R34
+``phv_top``   shift    VDD  3.12      0.446    1.8       R34
+``phv_top``   shift    VSS  3.27      0.467    1.8       R34
 ============= ======== ==== ========= ======== ========= ===
 
 The worst workload drop lies at the instances below.
@@ -120,8 +120,8 @@ The power behind the IR figures is given below. The workload figure is sign-off'
 ============= =================================== ====== ========== ===
 Level         Activity                            Corner Power (mW) Run
 ============= =================================== ====== ========== ===
-``phv_stage`` workload (test=workload, mode func) TT     19.96      R31
-``phv_stage`` scan shift                          TT     3.49       R31
-``phv_top``   workload (test=workload, mode func) TT     453.97     R31
-``phv_top``   scan shift                          TT     93.22      R31
+``phv_stage`` workload (test=workload, mode func) TT     19.96      R34
+``phv_stage`` scan shift                          TT     3.49       R34
+``phv_top``   workload (test=workload, mode func) TT     454.04     R34
+``phv_top``   scan shift                          TT     93.22      R34
 ============= =================================== ====== ========== ===

@@ -241,13 +241,55 @@ Top, func and bist at SS unless named::
     SRAM leads at FF                37.9 to 52.1     39.9 to 52.5 ps
     domain means spread, SS / FF    21.6 / 16.7      28.4 / 14.6 ps
 
-Not run
-=======
+Whole sign-off and own checks (second session)
+==============================================
 
-On R34's top: sign-off's checks other than slack (DRC, LVS, IR, power,
-electrical, clocks, gate-level simulation, equivalence and the rest),
-the scan shift simulation, flat timing, ``scan-enable-settle`` and IR
-in shift, and ``make handoff``. The tile's own layout checks were not
-run again; its databases are R28's by their figures. No whole ``make
-signoff`` ran; on this machine it would take about eight hours.
+In the same build folder, on the same machine, the next session ran
+``signoff run signoff/phv_top.toml --record -j 12`` (04:57 to 08:18 UTC,
+3 h 21 min; the four timing audits ran one after another for about
+30 min each) beside the scan shift simulation and, once sign-off's
+parasitics were written, ``make -k layout-checks CHECK_JOBS=4`` on both
+levels. Sign-off's log, excerpt (every other check passed too)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  crossings    13 of 13 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  macros       10 of 11 items passed
+            fail overlap: 32 overlaps: u_line0.u_sram0.u_macro and u_stage0 at (31.104, 27.648), ...
+    PASS  power        4 of 4 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  clocks       38 of 38 items passed
+    PASS  sdc          39 of 39 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    figures: ... power_mw=454.04 period_ns=0.943 setup_slack_ns=0.044311 hold_slack_ns=0.003157 ...
+    SIGNOFF OPEN phv_top (not signed off): 28 passed; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+
+The macro overlap is the ``tool:`` row, tried again here with the same
+32 overlaps. Setup and hold are the slack check's of the first session;
+IR in the workload 1.243% VDD and 1.321% VSS (limit 1.8%); power
+454.0 mW at TT. ``doc/signoff_summary.rst`` and ``runs/signoff.csv``
+were written from this run (``make signoff-summary RUN=R34``).
+
+Own checks::
+
+    scan-shift           PASS  tile 4 chains of 4,812 flops; chip 36 chains, 44,683 flops in their order
+    flat-timing          PASS  8 of 8 runs: setup +44.0 ps SS func and bist, +209.9 ps shift and capture;
+                               hold +4.3 ps FF func and bist, +6.0 ps FF shift and capture
+    scan-enable-settle   PASS  tile 835.1 ps, top 3,701.8 ps (10 ns allowed)
+    ir-shift             PASS  tile 0.053% VDD, 0.048% VSS; top 0.446% VDD, 0.467% VSS
+    layout-figures tile  PASS  53.0% of rows, SLVT 1.1%, 4 chains of 1,203, hold buffers 2.99/3.25/6.16%
+    clock-trees tile     PASS  225.4 to 262.3 ps (skew 36.9) at SS, 129.6 to 161.8 ps (skew 32.2) at FF
+    layout-figures top   FAIL  hold buffers of all modes 8.03% (func 7.52%, shift 0.56% pass)
+    clock-trees top      FAIL  at SS on sign-off's parasitics: SRAM leads 65.4 to 97.4 ps (u_line5 over 96);
+                               FF passes (39.9 to 52.5 ps); domain spread 28.4 / 14.6 ps
+
+The SRAM lead is taken up in R35. ``make handoff`` was not run on R34.
 

@@ -51,6 +51,7 @@ R33    phv_top     final      -1.6        -3.1         +7.8      0         0    
 R34    phv_stage   final      +41.9       0            +0.4      0         0      4,172
 R34    phv_top     cts        +13.2       0            -92.9     -         -      -
 R34    phv_top     final      +44.3       0            +3.2      0         0      6,006
+R35    phv_top     final      +44.3       0            +4.6      0         0      6,006
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
@@ -155,4 +156,16 @@ its clock multiplexer, left pair 3's port budgets 119.7 ps short of hold
 at FF in shift, -92.9 ps after 3,670 hold buffers); the top was run
 again from placement with the pair reset registers at the clock pin,
 and its ECO again after a fix to the clock session (third line).
+R34's top had its whole sign-off in the next session: SIGNOFF OPEN, 28
+checks passed and macros open on its ``tool:`` row alone; every own
+check ran, and the SRAM clock lead at SS and the hold-buffer share over
+all modes failed.
 
+R35 is R34's routed top with the top's final stage trimming the SRAM
+clock leaves by threshold flavour (commits 5e57ede and 9019bd2; its row
+is the flow's final report): ten
+of 32 leaves to RVT, no wire changed, the own clock-trees check passing
+at both corners (53.1 to 84.8 ps at SS). Its first attempt saved an
+extracted database, whose GDS lost wires and failed DRC; it was stopped
+and run again. Its whole sign-off had passed every check up to the
+timing audits (DRC, LVS and slack among them) when the work was landed.

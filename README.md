@@ -77,25 +77,25 @@ Each figure names the run behind it (records in `runs/`).
 | Top global-route overflow | 0 | 0, with clock nets on M6 and M7, before and after the repair at global route (R17 on R12's tile: 123) | R28 |
 | Top detailed route | 0 violations | 0 after 10 iterations, the stage 54 min at 12 threads on the slower machine (R31: 1 left after 64, which the ECO's route of every wire clears; R28: 0 after 41, 38 min at 12; R32: 1 left, 1 h 35 min at 12; R33 with the limit of 20: 1 left, 1 h 04 min at 12) | R34, R31, R32, R33 |
 | Top ECO detailed route | 0 violations | 0 after 9 iterations, 44 min at 12 threads on the slower machine (R31: 0 after 31, 40 min at 10; R28: 0 after 25, 35 min at 12; R33: 0 after 17, 59 min at 12) | R34, R31, R33 |
-| Top setup WNS / TNS, SS / FF | 0 | func and bist +44.3 ps / 0, +290.8 ps at FF; shift and capture +209.9 ps / 0, +517.7 ps at FF, sign-off's slack check alone (R31: +18.4 ps at SS with every check; R33: -1.6 ps / -3.1 ps at SS in func and bist, **missed**, with the ECO's setup margin of 10 ps) | R34 slack check, R31 sign-off, R33 |
-| Top hold, shift and capture, SS / FF | 0 | +18.8 ps / +3.2 ps, TNS 0 (R31: +28.7 ps / +3.8 ps) | R34 slack check, R31 sign-off |
-| Top hold, func and bist, SS / FF | 0 | +18.8 ps / +4.3 ps, TNS 0 (R31: +28.7 ps / +3.8 ps; R25: -11.6 ps at FF on the egress copy) | R34 slack check, R31 sign-off |
-| Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R31 sign-off `electrical` (R30 the same) |
-| Top DRC / LVS | clean | pass (R15: 82,661 V6 markers) / pass | R31 sign-off |
-| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.248% VDD, 1.335% VSS | R31 sign-off (R28 the same) |
-| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R28, `ir-shift` |
-| Top clock trees, domain means, SS / FF | within 30 ps | 574.9 to 603.3 ps (spread 28.4) / 365.4 to 380.0 ps (spread 14.6), routed (R31: 6.7 / 8.7; R28: 17.2 / 16.8) | R34, `clock-trees` |
+| Top setup WNS / TNS, SS / FF | 0 | func and bist +44.3 ps / 0, +290.8 ps at FF; shift and capture +209.9 ps / 0, +517.7 ps at FF, R34's whole sign-off, and R35's slack check passing 84 of 84 (R31: +18.4 ps at SS with every check; R33: -1.6 ps / -3.1 ps at SS in func and bist, **missed**, with the ECO's setup margin of 10 ps) | R34 sign-off, R35 slack check, R31, R33 |
+| Top hold, shift and capture, SS / FF | 0 | +18.8 ps / +3.2 ps, TNS 0 (R31: +28.7 ps / +3.8 ps) | R34 sign-off, R35 slack check passing |
+| Top hold, func and bist, SS / FF | 0 | +18.8 ps / +4.3 ps, TNS 0 (R31: +28.7 ps / +3.8 ps; R25: -11.6 ps at FF on the egress copy) | R34 sign-off, R35 slack check passing |
+| Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R35 and R34 sign-off `electrical` |
+| Top DRC / LVS | clean | pass / pass (R35 and R34 sign-off; R15: 82,661 V6 markers; the first R35, whose trim saved an extracted database, failed DRC) | R35, R34 sign-off |
+| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.243% VDD, 1.321% VSS (R31: 1.248%, 1.335%) | R34 sign-off |
+| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R35 and R34, `ir-shift` (R28 the same) |
+| Top clock trees, domain means, SS / FF | within 30 ps | 574.9 to 603.3 ps (spread 28.4) / 365.4 to 380.0 ps (spread 14.6), on sign-off's parasitics (R31: 6.7 / 8.7; R28: 17.2 / 16.8) | R35 and R34, `clock-trees` |
 | Top port registers from their tree's mean | 5% of the period | within 25.3 ps at SS and 21.3 ps at FF (R31: 27.5 and 22.8) | R34, `clock-trees`; sign-off `clocks` on R31 |
-| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 65.4 to 97.4 ps at SS, u_line5 at 93.3 to 97.4 ps, **missed** / 39.9 to 52.5 ps, pass, on the flow's final parasitics of the head's top (R33: 55.4 to 95.0 ps / 37.9 to 52.1 ps, pass; R31: 46.0 to 112.8 ps, u_line1 over 96, failed / 29.4 to 58.6 ps) | R34, R33, R31, `clock-trees` |
-| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.5% of the rows, SLVT 3.3%, hold buffers 7.52% func and 0.56% shift, 8.03% over the modes, which the check holds to 8% as well, **missed** (R31: 7.21%, 0.66% and 7.59%; R28 with BUFx2: 11.02% func, failed) | R34, `layout-figures` |
-| Flat timing across both levels | 0 | pass in all eight runs: setup +17.7 ps at SS in func and bist, hold +3.8 ps at FF in every mode (R28: setup -5.8 ps at SS into tile 0's reset) | R31 netlists, `flat-timing` |
-| Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R31 sign-off (R22 floorplan the same) |
-| Scan shift, final netlists | every chain | 36 chains, 44,678 flops in their described order | R31, `scan-shift` |
-| Reset, four-state, final netlists | no control output unknown | pass | R34, `reset-four-state` (R31 the same) |
-| `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,456.7 ps | R28, `scan-enable-settle` |
+| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 53.1 to 84.8 ps / 39.2 to 51.3 ps, pass, on sign-off's parasitics, with the final stage's trim of the SRAM clock leaves (R34 without it: 65.4 to 97.4 ps at SS, u_line5 over 96, failed; R33: 55.4 to 95.0 ps, pass; R31: 46.0 to 112.8 ps, failed) | R35, R34, R33, R31, `clock-trees` |
+| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.5% of the rows, SLVT 3.3%, hold buffers 7.52% func and 0.56% shift, 8.03% over the modes, which the check holds to 8% as well, **missed** (R31: 7.21%, 0.66% and 7.59%; R28 with BUFx2: 11.02% func, failed) | R35 and R34, `layout-figures` |
+| Flat timing across both levels | 0 | pass in all eight runs: setup +44.0 ps at SS in func and bist, hold +4.3 ps at FF in func and bist and +6.0 ps in shift and capture (R31: +17.7 ps, +3.8 ps; R28: setup -5.8 ps at SS into tile 0's reset) | R35 and R34 netlists, `flat-timing` |
+| Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R34 sign-off (R22 floorplan the same) |
+| Scan shift, final netlists | every chain | 36 chains, 44,683 flops in their described order (R31: 44,678) | R35 and R34, `scan-shift` |
+| Reset, four-state, final netlists | no control output unknown | pass | R35 and R34, `reset-four-state` |
+| `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,701.8 ps (R28: 3,456.7 ps) | R35 and R34, `scan-enable-settle` |
 | Bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20 (the survivor equivalent); tile 29 of 30, 19 of 20 | `signoff --only mutants` in `make ci` |
-| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R34 netlists, `bist-netlist` (R31 the same) |
+| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R35 and R34 netlists, `bist-netlist` |
 
 ## Status
 
@@ -110,23 +110,26 @@ Closed: the tile, signed off in R20 (setup +41.9 ps at SS, hold +0.4 ps
 at FF, DRC, LVS, IR and gate-level simulation clean), its ECO stage with
 the hold round at the fast corner alone.
 
-Open: the top. Its sign-off gave SIGNOFF OPEN with 27 checks passed on
-R28 and R31 (RTL of efc3cc7 and earlier): setup, hold, slew, port
-buffers, clock skew and slew, DRC, LVS, IR, power, routing and the rest
-passed in all four modes at SS and FF, and only the macro overlap's
-`tool:` row was left. The head's top (R34, with the BIST change) has
-been through its flow to GDS, with setup +44.3 ps at SS and hold +4.6 ps
-at FF in the flow's final report, and sign-off's slack check passes in
-all four modes at SS and FF (setup +44.3 ps at SS in func and bist,
-+209.9 ps in shift and capture; hold +18.8 ps at SS, +4.3 ps at FF in
-func and bist and +3.2 ps in shift and capture). Its other sign-off
-checks have not been run on it. Of the own checks on R34, the BIST and
-four-state reset simulations of the final netlists pass, and the clock
-trees fail at SS on the SRAM clock lead: u_line5's four SRAMs lead their
-write registers by 93.3 to 97.4 ps against 60 +- 36 ps, where the ECO's
-clock session read 78.3 to 79.0 ps (R33's u_line5 passed at 95.0 ps
-after the same growth). The hold-buffer share and flat timing were last
-run on R31, where both passed.
+Open: the top. Its whole sign-off gave SIGNOFF OPEN on R34, the head's
+RTL with the BIST change: 28 checks passed (setup +44.3 ps at SS in func
+and bist, +209.9 ps in shift and capture; hold +18.8 ps at SS, +4.3 ps
+at FF in func and bist and +3.2 ps in shift and capture; DRC, LVS, IR,
+power, electrical, clocks, SDC, routing and the rest), and only the
+macro overlap's `tool:` row was left. Every own check ran on R34; the
+SRAM clock lead at SS (u_line5 at 93.3 to 97.4 ps, over 96) and the
+hold-buffer share over all modes (8.03%) failed. The head's top is
+R35: R34's routed top with the final stage's trim of the SRAM clock
+leaves (`flow/sram_trim.tcl`, ten leaves to RVT, no wire changed). On
+R35 the own clock trees pass at both corners (SRAM leads 53.1 to
+84.8 ps at SS, 39.2 to 51.3 ps at FF), scan shift, four-state reset,
+BIST, flat timing, scan-enable settle and IR in shift pass, and the
+hold-buffer share still fails at 8.03%. R35's whole sign-off had passed
+every check up to its timing audits (DRC, LVS, slack, electrical,
+power, crossings, gate-level simulation and the rest; macros open on the
+`tool:` row) when this state was committed; its `clocks`, `sdc`,
+`exceptions`, `constrained`, `ir` and `routing` checks and its verdict
+were not seen. No whole `make signoff` from a clean checkout has run on
+this machine, where it would take about eight hours.
 
 ## RTL freeze
 
@@ -194,12 +197,15 @@ write-bus registers, as the ECO's clock session reads it, and on the
 registers that start the SRAM's own inputs, as `clock-trees` reads it
 (usage in its header; R32).
 
-On R34 (the head's top, checks run by hand on its final databases):
-`bist-netlist` and `reset-four-state` passed, `clock-trees` failed at
-SS on u_line5's SRAM lead (93.3 to 97.4 ps, over 96) and passed at FF,
-and `layout-figures` failed on the hold-buffer share over all modes
-(8.03%, func 7.52% and shift 0.56% passing); the other own checks were
-not run on it.
+On R35 (the head's top; the checks run by hand in its build folder, on
+sign-off's parasitics): `scan-shift`, `reset-four-state`,
+`bist-netlist`, `clock-trees` (both levels, both corners; SRAM leads
+53.1 to 84.8 ps at SS and 39.2 to 51.3 ps at FF), `flat-timing` (eight
+of eight runs), `scan-enable-settle` (tile 835.1 ps, top 3,701.8 ps) and
+`ir-shift` passed, and `layout-figures` failed at the top on the
+hold-buffer share over all modes (8.03%, func 7.52% and shift 0.56%
+passing). R34 gave the same, except that `clock-trees` failed at SS on
+u_line5's SRAM lead (93.3 to 97.4 ps, over 96).
 
 Last results of a whole run (R31, `make signoff`): scan shift passed through all 36
 chains (44,678 flops in their described order; the tile alone 4,812),
@@ -248,8 +254,13 @@ through make and not in `make ci`.
 `signoff run signoff/phv_stage.toml --record -j 3` on the tile of R34
 (built from an empty folder, with the lock compared) ended in SIGNOFF
 PASS with 27 checks passed after 53 min, every figure equal to R28's.
-On R34's top only `signoff run signoff/phv_top.toml --only slack -j 8`
-ran: PASS, 84 of 84 items (39 min).
+`signoff run signoff/phv_top.toml --record -j 12` on R34's top ended in
+SIGNOFF OPEN after 3 h 21 min: 28 checks passed, and macros alone was
+open, on its `tool:` row. The run wrote `runs/signoff.csv` and, through
+`make signoff-summary RUN=R34`, `doc/signoff_summary.rst`. The same
+command on R35's top (the head) had passed 20 checks and left macros
+open on the `tool:` row when this state was committed, with its timing
+audits still running (record R35).
 
 `signoff run signoff/phv_stage.toml --record -j 3` on the tile of R28
 (built from an empty folder by `make signoff`) ended in SIGNOFF PASS
@@ -275,7 +286,7 @@ compares bounding boxes, so each SRAM in the notch of its L-shaped tile
 is reported as overlapping the tile. That item is a `tool:` row in
 `signoff/pending`, seen again with signoff 1.6d on the placement of
 R13, the clock-tree database of R14, the routed top of R15 and, tried
-again, the routed tops of R21, R22, R23, R24, R28, R29, R30 and R31, and
+again, the routed tops of R21, R22, R23, R24, R28, R29, R30, R31, R34 and R35, and
 `scripts/check_floorplan.tcl`, which holds every SRAM to its tile's L
 outline, stands in for it. The tile's LEF states the L as an OVERLAP
 obstruction, the standard way, but the kit's technology LEF has no
@@ -340,7 +351,25 @@ that follows moved the worst SRAM lead by 11 ps (94.0 ps in the session,
 at SS and 20.6 to 49.1 ps at FF, in R31 46.0 to 112.8 ps at SS (u_line1
 about 20 ps over the session's reading) and 29.4 to 58.6 ps at FF. It delays the pair trees 50 to 75 ps,
 and the port paths into the tiles then took 3,719 hold buffers at FF
-(R24), 6,900 with the views of R25 (R28).
+(R24), 6,900 with the views of R25 (R28). Since R35 the final stage
+trims each SRAM clock leaf by threshold flavour on the routed top
+(`flow/sram_trim.tcl`), which corrects the lead after that reroute (R34:
+u_line5 75.2 ps in the session, 95.2 ps routed, where a delay buffer of
+the session was routed at the end of its driver's net). The trim can
+only slow a leaf by one flavour step (RVT, about 13 ps at SS and 4 ps at
+FF for a BUFx12f) or speed it by one (SLVT); a lead that the reroute
+moves further than that stays off. It judges the lead on the line's
+write-bus registers, as the clock session does, where the check takes
+the registers that start the SRAM's inputs (within 5.1 ps of each
+other, R32). Its SS and FF leads come from one extraction, the flow's.
+
+Other weaknesses found and left: the two placement loops in
+`flow/place_top.tcl` (clock multiplexers and pair reset registers)
+repeat one shape; the bench's model accepts the ingress closing within a window of
+several core edges after a BIST start (`BIST_EARLY` and `BIST_QUIET` in
+`model/phv_model.py`), wider than the one or two edges after `busy`
+that the specification now gives; the
+top's domain means spread 28.4 ps at SS against a limit of 30.
 The clock-tree check judges the divider's clock stop at its clock gate
 (the gate's inputs other than the clock held at 0), since OpenSTA passes
 no edge through a gate enabled by a constant; it was seen to fail with
@@ -381,8 +410,8 @@ removes every signal wire before its detailed route, as the tile's
 does. Rerouting only the changed nets was tried on the tile (R22) and
 left 851,501 violations at 70% of the router's first pass.
 
-`doc/signoff_summary.rst` holds R31's tile and top, from the full
-sign-off runs of `make signoff`. The figures of the
+`doc/signoff_summary.rst` holds R34's tile and top, from their whole
+sign-off runs. The figures of the
 top's IR drop in shift before R16 came from a bump reader that fed VDD
 at the VSS bumps too.
 
