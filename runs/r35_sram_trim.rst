@@ -102,17 +102,18 @@ Checks
 Run beside each other in the run's build folder from 07:33 UTC:
 
 - ``signoff run signoff/phv_top.toml --record -j 11``, started 07:33.
-  By 09:10 it had passed every check up to the timing audits, which ran
-  one after another for about 30 min each in R34::
+  By 10:29 it had passed every check up to the timing audits, which ran
+  one after another for about 30 min each in R34, and IR::
 
       PASS  lock 2 of 2; design 14 of 14; bench 16 of 16; coverage 3 of 3; size 2 of 2;
             structure 6 of 6; equiv 6 of 6; rtl 6 of 6; gatesim 24 of 24; mutants 2 of 2;
             placement 4 of 4; crossings 13 of 13; lvs 7 of 7; grid 7 of 7; parasitics 3 of 3;
-            electrical 25 of 25; slack 84 of 84; corners 17 of 17; power 4 of 4; drc 3 of 3
+            electrical 25 of 25; slack 84 of 84; corners 17 of 17; power 4 of 4; drc 3 of 3;
+            ir 2 of 2
       OPEN  macros 10 of 11 (the 32 overlaps of the tool: row)
 
   The run was still in its audits when the session's work was landed,
-  so ``clocks``, ``exceptions``, ``constrained``, ``sdc``, ``ir``,
+  so ``clocks``, ``exceptions``, ``constrained``, ``sdc``,
   ``routing``, ``levels`` and ``goals`` and the verdict line were not
   seen on R35; R34, which differs in the ten leaves and their fillers,
   passed all of them.

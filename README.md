@@ -125,10 +125,10 @@ R35 the own clock trees pass at both corners (SRAM leads 53.1 to
 BIST, flat timing, scan-enable settle and IR in shift pass, and the
 hold-buffer share still fails at 8.03%. R35's whole sign-off had passed
 every check up to its timing audits (DRC, LVS, slack, electrical,
-power, crossings, gate-level simulation and the rest; macros open on the
-`tool:` row) when this state was committed; its `clocks`, `sdc`,
-`exceptions`, `constrained`, `ir` and `routing` checks and its verdict
-were not seen. No whole `make signoff` from a clean checkout has run on
+power, IR, crossings, gate-level simulation and the rest; macros open on
+the `tool:` row) when this state was committed; its `clocks`, `sdc`,
+`exceptions`, `constrained` and `routing` checks and its verdict were
+not seen. No whole `make signoff` from a clean checkout has run on
 this machine, where it would take about eight hours.
 
 ## RTL freeze
@@ -258,7 +258,7 @@ PASS with 27 checks passed after 53 min, every figure equal to R28's.
 SIGNOFF OPEN after 3 h 21 min: 28 checks passed, and macros alone was
 open, on its `tool:` row. The run wrote `runs/signoff.csv` and, through
 `make signoff-summary RUN=R34`, `doc/signoff_summary.rst`. The same
-command on R35's top (the head) had passed 20 checks and left macros
+command on R35's top (the head) had passed 21 checks and left macros
 open on the `tool:` row when this state was committed, with its timing
 audits still running (record R35).
 
