@@ -691,6 +691,10 @@ proc balance_domains {nets taps detached} {
     set block  [ord::get_db_block]
     set db     [ord::get_db]
     set master [$db findMaster $::env(CTS_BALANCE_BUFFER)]
+    set reset_master [$db findMaster $::env(CTS_RESET_BUFFER)]
+    if {$reset_master eq "NULL"} {
+        utl::error FLW 218 "CTS_RESET_BUFFER $::env(CTS_RESET_BUFFER) not found."
+    }
     set trunk_master [$db findMaster $::env(CTS_TRUNK_BUFFER)]
     set sram_master  [$db findMaster $::env(CTS_SRAM_BUFFER)]
     set tolerance    $::env(CTS_BALANCE_TOLERANCE)
@@ -726,7 +730,10 @@ proc balance_domains {nets taps detached} {
         # ahead of the top registers that drive them and of the tile
         # registers that they drive, and missed setup by 74 ps (R14). The
         # branch is made first, since the register's wire on the
-        # multiplexer's output put the whole trunk 30 to 60 ps late.
+        # multiplexer's output put the whole trunk 30 to 60 ps late. The
+        # branch and its delay buffers are CTS_RESET_BUFFER, whose delay
+        # scales from SS to FF as the pair's trunk and tiles do more nearly
+        # (flow/phv_top.mk).
         set registers {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
@@ -734,7 +741,7 @@ proc balance_domains {nets taps detached} {
             }
         }
         if {[llength $registers] > 0} {
-            set branch [new_clock_buffer clkpair_reset $master $net $start]
+            set branch [new_clock_buffer clkpair_reset $reset_master $net $start]
             foreach iterm $registers {
                 $iterm disconnect
                 $iterm connect [output_net $branch]
@@ -819,10 +826,19 @@ proc balance_domains {nets taps detached} {
 
     # Pair reset registers to the top's mean
     set groups [dict map {name group} $reset_groups {lreplace $group 2 2 $top_mean}]
-    dict for {name result} [balance_groups $groups $master] {
+    dict for {name result} [balance_groups $groups $reset_master] {
         lassign $result before after added
         say_balance lines [format "%s: register %.1f ps, %.1f ps after %d delay buffers (target %.1f)" \
             $name $before $after $added $top_mean]
+    }
+    # At FF against the pair's tile registers (clock pins plus the tile's
+    # insertion delay), whose clock the register's budgets stand for in shift
+    dict for {name group} $groups {
+        regexp {^pair(\d)_reset$} $name -> pair
+        lassign $group net registers target
+        set tiles [expr {[mean_arrival [lindex $pair_pins $pair] fast] + [tile_insertion_ps fast]}]
+        say_balance lines [format "%s at FF: register %.1f ps, pair %d tile registers %.1f ps" \
+            $name [mean_arrival $registers fast] $pair $tiles]
     }
 
     # SRAMs of each delay line: a root buffer amid the line's SRAMs and a

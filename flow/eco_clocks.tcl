@@ -115,6 +115,7 @@ set fixed [placed_instances]
 set moved {}
 set trunk_master [find_master $::env(CTS_TRUNK_BUFFER)]
 set delay_master [find_master $::env(CTS_BALANCE_BUFFER)]
+set reset_master [find_master $::env(CTS_RESET_BUFFER)]
 
 if {!$dry} {
     global_route -start_incremental
@@ -471,7 +472,7 @@ dict for {name result} $added {
 }
 
 # Pair reset registers to the target, a buffer ahead of the last of their
-# string at a time
+# string at a time, of the string's own kind (CTS_RESET_BUFFER)
 set master_step 25.0
 dict for {pair register} $reset_registers {
     set pin [$register findITerm CLK]
@@ -483,7 +484,7 @@ dict for {pair register} $reset_registers {
         set count [expr {max(1, int(round($short / $master_step)))}]
         set before [clock_arrival $pin slow]
         for {set i 0} {$i < $count} {incr i} {
-            delay_before [upstream $register] $delay_master
+            delay_before [upstream $register] $reset_master
         }
         timing_refresh
         set master_step [expr {max(5.0, ([clock_arrival $pin slow] - $before) / $count)}]

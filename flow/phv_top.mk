@@ -105,6 +105,15 @@ CTS_TRUNK_BUFFER        = BUFx12f_ASAP7_75t_L
 CTS_TRUNK_SPACING       = 120
 CTS_TAP_REGISTERS       = 600
 CTS_BALANCE_BUFFER      = BUFx4_ASAP7_75t_L
+# The pair reset registers' delay strings. Each register is the reference of
+# its pair's port budgets in shift (at_mean_arrival shift_clkN), so it should
+# be clocked with the pair's tile registers at FF as well as at SS. LVT
+# BUFx4 stages take 0.51 of their SS delay at FF, the pair trunks and tile
+# trees about 0.6: balanced at SS, the registers stood 18 to 46 ps ahead of
+# their pairs at FF (R34), and hold repair in shift then delayed every input
+# of the pairs. SLVT BUFx4 stages take 0.56, about 30 ps later at FF for a
+# string of the same SS delay.
+CTS_RESET_BUFFER        = BUFx4_ASAP7_75t_SL
 CTS_BALANCE_TOLERANCE   = 10
 CTS_SRAM_BUFFER         = BUFx8_ASAP7_75t_L
 CTS_SRAM_LEAD_PS        = 80
