@@ -306,7 +306,9 @@ the BIST controller does the following.
    clears every flag of the delay lines. Vectors in flight are discarded.
    It closes the ingress from the edge after the one that sets ``busy``,
    and keys and the egress are idle from the second edge after it.
-   Transfers sampled up to the edge that sets ``busy`` are in flight.
+   Transfers sampled up to the edge that sets ``busy`` are in flight. A
+   type write among them opens its drain window, and the rest are
+   discarded.
 2. It runs a March C- test over all 32 SRAMs in parallel, once with a
    solid background of zeros and once with ones, driving addresses and
    data through the write bus and comparing read data beside each delay
@@ -412,8 +414,8 @@ enters and leaves reset at the same edge.
   at the fourth rising edge of ``clk`` after ``rst_n`` rises. If ``run``
   is still set in the BIST control register, BIST starts again.
   ``busy`` is set at the sixth rising edge of ``clk`` after ``rst_n``
-  rises, and the transfers sampled at the fourth to sixth edges are
-  discarded as vectors in flight.
+  rises, and the transfers sampled at the fourth to sixth edges are in
+  flight (section 6.5).
 * In the functional and BIST modes, a low pulse of ``rst_n`` of any
   length, even one between two ``clk`` edges, resets the core.
 

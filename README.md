@@ -27,8 +27,8 @@ R31, on which the top again gave SIGNOFF OPEN and every own check but
 the SRAM clock lead passed). Each SRAM is mirrored about the x axis, so
 that its clock pins lie 2.4 um above the strip where their buffers
 stand (R33), which brought the SRAM clock lead inside its window at
-both corners. The RTL discards every transfer in flight at a BIST
-start whatever the stop time, and its BIST status never reads both
+both corners. The RTL discards every vector and profile write in flight
+at a BIST start whatever the stop time, and its BIST status never reads both
 `busy` and `done` clear (commit a3a1bea, see RTL freeze). And the
 pair reset registers stand beside their clock multiplexers, and the
 top's ECO repairs setup with a 20 ps margin (R34).
