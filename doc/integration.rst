@@ -344,20 +344,23 @@ before chip sign-off.
 13 Known Misses
 ===============
 
-The tile is signed off (runs R20, R22, R28 and R31, SIGNOFF PASS). The
-top is not: its sign-off run of R31 (SIGNOFF OPEN, the macro overlap
-alone) and the project's own checks on it leave the misses below, which
-stand in the project's pending list. Flat timing across both levels and
-the hold-buffer share, misses of R28, pass on R31.
+The tile is signed off (runs R20, R22, R28, R31 and R34, SIGNOFF PASS).
+The top is not. Its last whole sign-off, on R34, gave SIGNOFF OPEN with
+the macro overlap alone. The head's flow builds R36, on which no whole
+sign-off has run; its slack check and the project's own checks leave
+the misses below, which stand in the project's pending list. The
+hold-buffer share over all modes, missed on R34 and R35 (8.03%), passes
+on R36 (7.69%), and so does the SRAM clock lead.
 
 ================================ =====================================================================
 Miss                             Figure and cause
 ================================ =====================================================================
+hold at the top                  -5.5 ps at FF, -5.2 ps at SS, in every mode, on three scan links
+                                 from egress band 2 into band 1 (R36 slack check); the ECO repairs
+                                 hold before it routes every wire again, and that reroute took
+                                 13.6 ps from these links
 macro overlap                    sign-off compares bounding boxes, so each SRAM in a notch reads
                                  as overlapping its tile; the project's floorplan check holds every
-                                 SRAM to its tile's L instead (a ``tool:`` row, tried again on R23,
-                                 R24, R28, R29, R30 and R31)
-SRAM clock lead                  46.0 to 112.8 ps at SS (u_line1 at 108.7 to 112.8, over 96) against
-                                 60 +- 36 ps; 29.4 to 58.6 ps at FF passes. The ECO's clock session
-                                 read u_line1 about 20 ps shorter at SS; the cause was not traced
+                                 SRAM to its tile's L instead (a ``tool:`` row, tried again on
+                                 every routed top up to R36)
 ================================ =====================================================================

@@ -52,6 +52,7 @@ R34    phv_stage   final      +41.9       0            +0.4      0         0    
 R34    phv_top     cts        +13.2       0            -92.9     -         -      -
 R34    phv_top     final      +44.3       0            +3.2      0         0      6,006
 R35    phv_top     final      +44.3       0            +4.6      0         0      6,006
+R36    phv_top     final      +20.3       0            -5.5      0         0      5,989
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
@@ -169,3 +170,13 @@ at both corners (53.1 to 84.8 ps at SS). Its first attempt saved an
 extracted database, whose GDS lost wires and failed DRC; it was stopped
 and run again. Its whole sign-off had passed every check up to the
 timing audits (DRC, LVS and slack among them) when the work was landed.
+
+R36 is the head's flow (commit 4550832: the pair reset registers,
+which are the references of their pairs' port budgets in shift, clocked
+through strings of SLVT delay buffers) run on R34's placement from the
+tree stage; its row is sign-off's slack check. The shift hold sessions
+added no buffer (R34: 2,498), and the own hold-buffer share over all
+modes passes at 7.69% (R34, R35: 8.03%). Hold misses by 5.5 ps at FF on
+three egress scan links that the ECO's reroute moved after its hold
+sessions, so R36 is not a layout to deliver; no whole sign-off ran.
+

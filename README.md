@@ -33,19 +33,27 @@ at a BIST start whatever the stop time, and its BIST status never reads both
 pair reset registers stand beside their clock multiplexers, and the
 top's ECO repairs setup with a 20 ps margin (R34).
 
-Run R34 built the head on a slower machine (15 cores of an AMD EPYC
-under KVM, whose stage times are close to those that R32 measured at
-1.7 to 2.9 times R28's on a 2.0 GHz Xeon):
-the tile from an empty build folder, whose RTL and flow inputs the BIST
-change leaves alone, to SIGNOFF PASS with R28's figures, and the top
-from synthesis to GDS: sign-off's slack check passes in all four modes
-(setup +44.3 ps at SS, hold +3.2 ps at FF), the BIST and reset
-simulations of the final netlists pass, and two own checks miss at the
-top, the SRAM clock lead at SS (u_line5 1.4 ps over its window) and
-the hold-buffer share over all modes (8.03% against 8%). No other
-sign-off check and no whole `make signoff` has run on the head.
-The top figures below are R31's (the RTL and floorplan before those
-changes) unless a row names R33 or R34.
+Run R34 built the head's RTL on a slower machine (15 cores of an AMD
+EPYC under KVM, whose stage times are close to those that R32 measured
+at 1.7 to 2.9 times R28's on a 2.0 GHz Xeon): the tile from an empty
+build folder to SIGNOFF PASS with R28's figures, and the top from
+synthesis to GDS and its whole sign-off, SIGNOFF OPEN with the macro
+overlap's `tool:` row alone open. R35 is R34's routed top with the
+final stage's trim of the SRAM clock leaves; it meets every own check
+but the hold-buffer share over all modes (8.03% against 8%).
+
+The head's flow (commit 4550832) builds R36: the pair reset registers,
+which are the references of their pairs' port budgets in shift, are
+clocked through strings of SLVT delay buffers, so that at FF they no
+longer run 18 to 46 ps ahead of their pairs' tiles, and the shift hold
+repair no longer delays every input of the pairs. R36, the top from
+its tree stage on R34's placement, passes the hold-buffer share (7.69%
+over all modes), but misses hold by 5.5 ps at FF (3 endpoints, every
+mode) on scan links from egress band 2 into band 1, which the ECO's
+reroute moved after its hold sessions (sign-off's slack check on R36).
+R36 is therefore not signed off, and no whole sign-off ran on it. The
+top figures below are R36's where a row names R36, else those of the
+run named.
 
 ## Targets and results
 
@@ -69,7 +77,7 @@ Each figure names the run behind it (records in `runs/`).
 | Tile clock tree, slow / fast | | 225.4 to 262.3 ps (skew 36.9) / 129.6 to 161.8 ps (skew 32.2) | R28, `clock-trees` (R20, R22 the same) |
 | `make signoff` from a clean checkout | within a session's 6 hours | 4 h 35 min: tile 38 min, top 1 h 45 min, top sign-off 1 h 49 min, own checks 23 min (R28); on slower machines not run whole: tile 1 h 33 min at 8 threads and 1 h 13 min at 14, tile sign-off 52 and 53 min, the top's stages from synthesis to GDS 2 h 25 min (R34, without its restarts), so that with a top sign-off at twice R28's time a whole run takes about eight hours there, **missed** | R28, R32, R34 |
 | Hold-buffer share of cell area, tile | under 8% | 2.99% func, 3.25% shift, 6.16% all | R28, `layout-figures` (R20, R22 the same) |
-| SLVT share of cells | at most 32% | tile 1.1%, top 3.3% | R28 and R34, `layout-figures` |
+| SLVT share of cells | at most 32% | tile 1.1%, top 3.6% (R34: 3.3%) | R28 and R36, `layout-figures` |
 | Scan chains | 36, within 10% at each level | tile 4 x 1,203; top 1,546 to 1,547 | R28 and R34, `layout-figures`, stitch report |
 | Tile scan wiring | | 16,274 um of SI links, longest 43.8 um (R12: 96,854 um, 76.1 um) | R18 placement |
 | Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.1 to +9.1 ps (455 buffers) and shift +4.5 to +10.0 ps (621) | R28 |
@@ -77,25 +85,25 @@ Each figure names the run behind it (records in `runs/`).
 | Top global-route overflow | 0 | 0, with clock nets on M6 and M7, before and after the repair at global route (R17 on R12's tile: 123) | R28 |
 | Top detailed route | 0 violations | 0 after 10 iterations, the stage 54 min at 12 threads on the slower machine (R31: 1 left after 64, which the ECO's route of every wire clears; R28: 0 after 41, 38 min at 12; R32: 1 left, 1 h 35 min at 12; R33 with the limit of 20: 1 left, 1 h 04 min at 12) | R34, R31, R32, R33 |
 | Top ECO detailed route | 0 violations | 0 after 9 iterations, 44 min at 12 threads on the slower machine (R31: 0 after 31, 40 min at 10; R28: 0 after 25, 35 min at 12; R33: 0 after 17, 59 min at 12) | R34, R31, R33 |
-| Top setup WNS / TNS, SS / FF | 0 | func and bist +44.3 ps / 0, +290.8 ps at FF; shift and capture +209.9 ps / 0, +517.7 ps at FF, R34's whole sign-off, and R35's slack check passing 84 of 84 (R31: +18.4 ps at SS with every check; R33: -1.6 ps / -3.1 ps at SS in func and bist, **missed**, with the ECO's setup margin of 10 ps) | R34 sign-off, R35 slack check, R31, R33 |
-| Top hold, shift and capture, SS / FF | 0 | +18.8 ps / +3.2 ps, TNS 0 (R31: +28.7 ps / +3.8 ps) | R34 sign-off, R35 slack check passing |
-| Top hold, func and bist, SS / FF | 0 | +18.8 ps / +4.3 ps, TNS 0 (R31: +28.7 ps / +3.8 ps; R25: -11.6 ps at FF on the egress copy) | R34 sign-off, R35 slack check passing |
+| Top setup WNS / TNS, SS / FF | 0 | R36: +20.3 ps / 0 at SS, +258.3 ps at FF (sign-off's slack check); R34: func and bist +44.3 ps / 0, +290.8 ps at FF, shift and capture +209.9 ps / 0, +517.7 ps at FF, R34's whole sign-off, and R35's slack check passing 84 of 84 (R33: -1.6 ps / -3.1 ps at SS in func and bist, **missed**, with the ECO's setup margin of 10 ps) | R36 slack check, R34 sign-off, R35 slack check, R33 |
+| Top hold, shift and capture, SS / FF | 0 | R36: -5.2 ps / -5.5 ps, 3 endpoints at FF (egress scan links from band 2 into band 1), **missed**; R34: +18.8 ps / +3.2 ps, TNS 0 | R36 slack check, R34 sign-off, R35 slack check passing |
+| Top hold, func and bist, SS / FF | 0 | R36: -5.2 ps / -5.5 ps on the same scan links, **missed**; R34: +18.8 ps / +4.3 ps, TNS 0 (R25: -11.6 ps at FF on the egress copy) | R36 slack check, R34 sign-off, R35 slack check passing |
 | Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R35 and R34 sign-off `electrical` |
 | Top DRC / LVS | clean | pass / pass (R35 and R34 sign-off; R15: 82,661 V6 markers; the first R35, whose trim saved an extracted database, failed DRC) | R35, R34 sign-off |
 | Top static IR drop, workload, with 50 um bumps | 1.8% | 1.243% VDD, 1.321% VSS (R31: 1.248%, 1.335%) | R34 sign-off |
-| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.467% VSS | R35 and R34, `ir-shift` (R28 the same) |
-| Top clock trees, domain means, SS / FF | within 30 ps | 574.9 to 603.3 ps (spread 28.4) / 365.4 to 380.0 ps (spread 14.6), on sign-off's parasitics (R31: 6.7 / 8.7; R28: 17.2 / 16.8) | R35 and R34, `clock-trees` |
+| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.466% VSS (R34 and R35: 0.446%, 0.467%) | R36, `ir-shift` |
+| Top clock trees, domain means, SS / FF | within 30 ps | spread 14.8 ps / 14.2 ps on sign-off's parasitics (R35: 28.4 / 14.6; R31: 6.7 / 8.7) | R36, `clock-trees` |
 | Top port registers from their tree's mean | 5% of the period | within 25.3 ps at SS and 21.3 ps at FF (R31: 27.5 and 22.8) | R34, `clock-trees`; sign-off `clocks` on R31 |
-| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 53.1 to 84.8 ps / 39.2 to 51.3 ps, pass, on sign-off's parasitics, with the final stage's trim of the SRAM clock leaves (R34 without it: 65.4 to 97.4 ps at SS, u_line5 over 96, failed; R33: 55.4 to 95.0 ps, pass; R31: 46.0 to 112.8 ps, failed) | R35, R34, R33, R31, `clock-trees` |
-| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.5% of the rows, SLVT 3.3%, hold buffers 7.52% func and 0.56% shift, 8.03% over the modes, which the check holds to 8% as well, **missed** (R31: 7.21%, 0.66% and 7.59%; R28 with BUFx2: 11.02% func, failed) | R35 and R34, `layout-figures` |
-| Flat timing across both levels | 0 | pass in all eight runs: setup +44.0 ps at SS in func and bist, hold +4.3 ps at FF in func and bist and +6.0 ps in shift and capture (R31: +17.7 ps, +3.8 ps; R28: setup -5.8 ps at SS into tile 0's reset) | R35 and R34 netlists, `flat-timing` |
+| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 63.4 to 86.4 ps / 29.5 to 60.9 ps, pass, on sign-off's parasitics, with the final stage's trim of the SRAM clock leaves (R35: 53.1 to 84.8 / 39.2 to 51.3 ps; R34 without the trim: 65.4 to 97.4 ps at SS, u_line5 over 96, failed) | R36, R35, R34, `clock-trees` |
+| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.4% of the rows, SLVT 3.6%, hold buffers 7.18% func and 0.55% shift, 7.69% over the modes, which the check holds to 8% as well (R34 and R35: 7.52%, 0.56% and 8.03%, failed; R31: 7.59% over the modes) | R36, `layout-figures` |
+| Flat timing across both levels | 0 | R36: fails in all eight runs on the same hold misses as sign-off (-5.2 ps at SS, 1 path; -5.5 ps at FF, 3 paths), setup +20.1 ps at SS in func and bist, **missed**; R34 and R35: pass in all eight runs, setup +44.0 ps at SS, hold +4.3 ps at FF in func and bist and +6.0 ps in shift and capture | R36, R35 and R34 netlists, `flat-timing` |
 | Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R34 sign-off (R22 floorplan the same) |
-| Scan shift, final netlists | every chain | 36 chains, 44,683 flops in their described order (R31: 44,678) | R35 and R34, `scan-shift` |
-| Reset, four-state, final netlists | no control output unknown | pass | R35 and R34, `reset-four-state` |
-| `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,701.8 ps (R28: 3,456.7 ps) | R35 and R34, `scan-enable-settle` |
+| Scan shift, final netlists | every chain | 36 chains, 44,683 flops in their described order (R31: 44,678) | R36, R35 and R34, `scan-shift` |
+| Reset, four-state, final netlists | no control output unknown | pass | R36, R35 and R34, `reset-four-state` |
+| `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,618.7 ps (R34 and R35: 3,701.8 ps) | R36, `scan-enable-settle` |
 | Bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20 (the survivor equivalent); tile 29 of 30, 19 of 20 | `signoff --only mutants` in `make ci` |
-| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R35 and R34 netlists, `bist-netlist` |
+| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R36, R35 and R34 netlists, `bist-netlist` |
 
 ## Status
 
@@ -110,26 +118,21 @@ Closed: the tile, signed off in R20 (setup +41.9 ps at SS, hold +0.4 ps
 at FF, DRC, LVS, IR and gate-level simulation clean), its ECO stage with
 the hold round at the fast corner alone.
 
-Open: the top. Its whole sign-off gave SIGNOFF OPEN on R34, the head's
-RTL with the BIST change: 28 checks passed (setup +44.3 ps at SS in func
-and bist, +209.9 ps in shift and capture; hold +18.8 ps at SS, +4.3 ps
-at FF in func and bist and +3.2 ps in shift and capture; DRC, LVS, IR,
-power, electrical, clocks, SDC, routing and the rest), and only the
-macro overlap's `tool:` row was left. Every own check ran on R34; the
-SRAM clock lead at SS (u_line5 at 93.3 to 97.4 ps, over 96) and the
-hold-buffer share over all modes (8.03%) failed. The head's top is
-R35: R34's routed top with the final stage's trim of the SRAM clock
-leaves (`flow/sram_trim.tcl`, ten leaves to RVT, no wire changed). On
-R35 the own clock trees pass at both corners (SRAM leads 53.1 to
-84.8 ps at SS, 39.2 to 51.3 ps at FF), scan shift, four-state reset,
-BIST, flat timing, scan-enable settle and IR in shift pass, and the
-hold-buffer share still fails at 8.03%. R35's whole sign-off had passed
-every check up to its timing audits (DRC, LVS, slack, electrical,
-power, IR, crossings, gate-level simulation and the rest; macros open on
-the `tool:` row) when this state was committed; its `clocks`, `sdc`,
-`exceptions`, `constrained` and `routing` checks and its verdict were
-not seen. No whole `make signoff` from a clean checkout has run on
-this machine, where it would take about eight hours.
+Open: the top. Its last whole sign-off gave SIGNOFF OPEN on R34, the
+head's RTL: 28 checks passed (setup +44.3 ps at SS in func and bist,
++209.9 ps in shift and capture; hold +18.8 ps at SS, +4.3 ps at FF in
+func and bist and +3.2 ps in shift and capture; DRC, LVS, IR, power,
+electrical, clocks, SDC, routing and the rest), and only the macro
+overlap's `tool:` row was left. R34 and R35 failed the own hold-buffer
+share over all modes (8.03%). The head's flow builds R36, which passes
+that share (7.69%), the own clock trees, scan shift, four-state reset
+and BIST on its netlists, and sign-off's lock, design, size, structure,
+equiv, LVS, grid, crossings, placement, parasitics, electrical and
+corners checks (macros open on its `tool:` row), but misses hold by
+5.5 ps at FF in sign-off's slack check (three egress scan links); its
+other sign-off checks had not finished when this state was committed,
+and no whole sign-off ran on it. No whole `make signoff` from a clean checkout has run on this
+machine, where it would take about eight hours.
 
 ## RTL freeze
 
@@ -197,14 +200,17 @@ write-bus registers, as the ECO's clock session reads it, and on the
 registers that start the SRAM's own inputs, as `clock-trees` reads it
 (usage in its header; R32).
 
-On R35 (the head's top; the checks run by hand in its build folder, on
-sign-off's parasitics): `scan-shift`, `reset-four-state`,
-`bist-netlist`, `clock-trees` (both levels, both corners; SRAM leads
-53.1 to 84.8 ps at SS and 39.2 to 51.3 ps at FF), `flat-timing` (eight
-of eight runs), `scan-enable-settle` (tile 835.1 ps, top 3,701.8 ps) and
-`ir-shift` passed, and `layout-figures` failed at the top on the
-hold-buffer share over all modes (8.03%, func 7.52% and shift 0.56%
-passing). R34 gave the same, except that `clock-trees` failed at SS on
+On R36 (the top that the head's flow builds; the checks run by hand in
+its build folder, on sign-off's parasitics): `scan-shift`,
+`reset-four-state`, `bist-netlist`, `clock-trees` (both corners; SRAM
+leads 63.4 to 86.4 ps at SS and 29.5 to 60.9 ps at FF, domain means
+within 14.8 ps), `layout-figures` (hold buffers 7.69% over the modes,
+7.18% func, 0.55% shift), `scan-enable-settle` (top 3,618.7 ps) and
+`ir-shift` passed; `flat-timing` failed in all eight runs on the hold
+misses that sign-off's slack check reports (-5.2 ps at SS, -5.5 ps at
+FF, egress scan links). On R35: every own check passed but
+`layout-figures`, on the hold-buffer share over all modes (8.03%). R34
+gave the same as R35, except that `clock-trees` failed at SS on
 u_line5's SRAM lead (93.3 to 97.4 ps, over 96).
 
 Last results of a whole run (R31, `make signoff`): scan shift passed through all 36
@@ -258,9 +264,11 @@ PASS with 27 checks passed after 53 min, every figure equal to R28's.
 SIGNOFF OPEN after 3 h 21 min: 28 checks passed, and macros alone was
 open, on its `tool:` row. The run wrote `runs/signoff.csv` and, through
 `make signoff-summary RUN=R34`, `doc/signoff_summary.rst`. The same
-command on R35's top (the head) had passed 21 checks and left macros
-open on the `tool:` row when this state was committed, with its timing
-audits still running (record R35).
+command on R35's top had passed 21 checks and left macros open on the
+`tool:` row when it was stopped, with its timing audits still running
+(record R35). On R36 sign-off ran in parts (`--only`): slack failed on
+hold (-5.5 ps at FF), macros stayed open on its `tool:` row, and the
+other checks that finished passed (record R36).
 
 `signoff run signoff/phv_stage.toml --record -j 3` on the tile of R28
 (built from an empty folder by `make signoff`) ended in SIGNOFF PASS
@@ -286,7 +294,7 @@ compares bounding boxes, so each SRAM in the notch of its L-shaped tile
 is reported as overlapping the tile. That item is a `tool:` row in
 `signoff/pending`, seen again with signoff 1.6d on the placement of
 R13, the clock-tree database of R14, the routed top of R15 and, tried
-again, the routed tops of R21, R22, R23, R24, R28, R29, R30, R31, R34 and R35, and
+again, the routed tops of R21, R22, R23, R24, R28, R29, R30, R31, R34, R35 and R36, and
 `scripts/check_floorplan.tcl`, which holds every SRAM to its tile's L
 outline, stands in for it. The tile's LEF states the L as an OVERLAP
 obstruction, the standard way, but the kit's technology LEF has no
@@ -362,6 +370,13 @@ moves further than that stays off. It judges the lead on the line's
 write-bus registers, as the clock session does, where the check takes
 the registers that start the SRAM's inputs (within 5.1 ps of each
 other, R32). Its SS and FF leads come from one extraction, the flow's.
+
+The ECO's hold sessions repair on the extraction taken before the ECO
+routes every wire again, with an 8 ps margin; the reroute can take more
+than that. R36's routed top lost 13.6 ps on three scan links from
+egress band 2 into band 1, whose clocks the ECO's clock session left
+16 ps apart at FF, and missed hold by 5.5 ps (R25: -11.6 ps on the
+egress copy). No hold repair runs after that reroute.
 
 Other weaknesses found and left: the two placement loops in
 `flow/place_top.tcl` (clock multiplexers and pair reset registers)
