@@ -172,10 +172,12 @@ stitch).
 Sign-off's other checks, run beside it (``--only`` with every check
 but slack and the four timing audits): lock, design, size, structure,
 equiv, lvs (7 of 7), grid, crossings, placement, parasitics,
-electrical (25 of 25) and corners passed, and macros stayed open on its
-``tool:`` row (the same 32 bounding-box overlaps), when this record was
-written; drc, power, ir and routing were still running, and the four
-timing audits (clocks, exceptions, constrained, sdc) were not run.
+electrical (25 of 25), corners, power (453.9 mW), drc (3 of 3), ir
+(workload 1.243% VDD, 1.321% VSS) and routing passed, and macros stayed
+open on its ``tool:`` row (the same 32 bounding-box overlaps): SIGNOFF
+PARTIAL, 16 passed, 1 h 37 min at ``-j 5``. The four timing audits
+(clocks, exceptions, constrained, sdc) and the function checks (bench,
+coverage, mutants, gatesim, rtl) were not run on R36; the RTL is R34's.
 
 Verdict
 =======

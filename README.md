@@ -89,8 +89,8 @@ Each figure names the run behind it (records in `runs/`).
 | Top hold, shift and capture, SS / FF | 0 | R36: -5.2 ps / -5.5 ps, 3 endpoints at FF (egress scan links from band 2 into band 1), **missed**; R34: +18.8 ps / +3.2 ps, TNS 0 | R36 slack check, R34 sign-off, R35 slack check passing |
 | Top hold, func and bist, SS / FF | 0 | R36: -5.2 ps / -5.5 ps on the same scan links, **missed**; R34: +18.8 ps / +4.3 ps, TNS 0 (R25: -11.6 ps at FF on the egress copy) | R36 slack check, R34 sign-off, R35 slack check passing |
 | Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R35 and R34 sign-off `electrical` |
-| Top DRC / LVS | clean | pass / pass (R35 and R34 sign-off; R15: 82,661 V6 markers; the first R35, whose trim saved an extracted database, failed DRC) | R35, R34 sign-off |
-| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.243% VDD, 1.321% VSS (R31: 1.248%, 1.335%) | R34 sign-off |
+| Top DRC / LVS | clean | pass / pass (R36 sign-off `--only`, R35 and R34 sign-off; R15: 82,661 V6 markers; the first R35, whose trim saved an extracted database, failed DRC) | R36, R35, R34 sign-off |
+| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.243% VDD, 1.321% VSS, the same on R34 and R36 (R31: 1.248%, 1.335%) | R36 sign-off `--only`, R34 sign-off |
 | Top static IR drop, shift | 1.8% | 0.446% VDD, 0.466% VSS (R34 and R35: 0.446%, 0.467%) | R36, `ir-shift` |
 | Top clock trees, domain means, SS / FF | within 30 ps | spread 14.8 ps / 14.2 ps on sign-off's parasitics (R35: 28.4 / 14.6; R31: 6.7 / 8.7) | R36, `clock-trees` |
 | Top port registers from their tree's mean | 5% of the period | within 25.3 ps at SS and 21.3 ps at FF (R31: 27.5 and 22.8) | R34, `clock-trees`; sign-off `clocks` on R31 |
@@ -127,11 +127,11 @@ overlap's `tool:` row was left. R34 and R35 failed the own hold-buffer
 share over all modes (8.03%). The head's flow builds R36, which passes
 that share (7.69%), the own clock trees, scan shift, four-state reset
 and BIST on its netlists, and sign-off's lock, design, size, structure,
-equiv, LVS, grid, crossings, placement, parasitics, electrical and
-corners checks (macros open on its `tool:` row), but misses hold by
-5.5 ps at FF in sign-off's slack check (three egress scan links); its
-other sign-off checks had not finished when this state was committed,
-and no whole sign-off ran on it. No whole `make signoff` from a clean checkout has run on this
+equiv, LVS, DRC, grid, crossings, placement, parasitics, electrical,
+corners, power, IR and routing checks (macros open on its `tool:` row),
+but misses hold by 5.5 ps at FF in sign-off's slack check (three egress
+scan links); sign-off's four timing audits and function checks were not
+run on it, and no whole sign-off ran on it. No whole `make signoff` from a clean checkout has run on this
 machine, where it would take about eight hours.
 
 ## RTL freeze
@@ -268,7 +268,8 @@ command on R35's top had passed 21 checks and left macros open on the
 `tool:` row when it was stopped, with its timing audits still running
 (record R35). On R36 sign-off ran in parts (`--only`): slack failed on
 hold (-5.5 ps at FF), macros stayed open on its `tool:` row, and the
-other checks that finished passed (record R36).
+other sixteen checks run passed; the timing audits and function checks
+were not run (record R36).
 
 `signoff run signoff/phv_stage.toml --record -j 3` on the tile of R28
 (built from an empty folder by `make signoff`) ended in SIGNOFF PASS
