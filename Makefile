@@ -328,16 +328,24 @@ eco: $(BUILD_DIR)/eco.odb
 
 # With FINAL_SRAM_TRIM = 1, the SRAM clock leaves first take the threshold
 # flavour that centres their lead on the routed database
-# (flow/sram_trim.tcl, which saves eco_trim), and the final stage reads that
+# (flow/sram_trim.tcl, which saves eco_trim); with FINAL_HOLD_TRIM = 1, the
+# paths still under the hold margin there take slower flavours
+# (flow/hold_trim.tcl, which saves eco_hold_trim). The final stage reads the
+# last database saved.
+FINAL_TRIM_SOURCE = $(if $(filter 1,$(FINAL_SRAM_TRIM)),eco_trim,$(FINAL_SOURCE))
+FINAL_LAST_SOURCE = $(if $(filter 1,$(FINAL_HOLD_TRIM)),eco_hold_trim,$(FINAL_TRIM_SOURCE))
 FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_SOURCE).odb $(OPENROAD_COMMON) flow/final.tcl \
-	$(if $(filter 1,$(FINAL_SRAM_TRIM)),flow/sram_trim.tcl flow/cts_balance.tcl) $(SDC) $(SDC_FILES)
+	$(if $(filter 1,$(FINAL_SRAM_TRIM)),flow/sram_trim.tcl flow/cts_balance.tcl) \
+	$(if $(filter 1,$(FINAL_SRAM_TRIM) $(FINAL_HOLD_TRIM)),flow/trim_procs.tcl) \
+	$(if $(filter 1,$(FINAL_HOLD_TRIM)),flow/hold_trim.tcl) $(SDC) $(SDC_FILES)
 
 $(BUILD_DIR)/final.manifest: FORCE $(BUILD_DIR)/$(FINAL_SOURCE).odb
 	$(call manifest,FINAL,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.manifest | $(KIT_FILES)
 	$(if $(filter 1,$(FINAL_SRAM_TRIM)),$(call openroad_run,flow/sram_trim.tcl,sram_trim))
-	$(if $(filter 1,$(FINAL_SRAM_TRIM)),export FINAL_SOURCE=eco_trim &&) $(call openroad_run,flow/final.tcl,final)
+	$(if $(filter 1,$(FINAL_HOLD_TRIM)),export FINAL_SOURCE=$(FINAL_TRIM_SOURCE) && $(call openroad_run,flow/hold_trim.tcl,hold_trim))
+	export FINAL_SOURCE=$(FINAL_LAST_SOURCE) && $(call openroad_run,flow/final.tcl,final)
 
 final: $(BUILD_DIR)/final.odb
 

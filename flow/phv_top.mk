@@ -225,6 +225,14 @@ FINAL_SOURCE     = eco
 FINAL_SRAM_TRIM          = 1
 FINAL_SRAM_TRIM_FLAVOURS = L R SL
 FINAL_SRAM_TRIM_HOLD_PS  = 10
+# Each endpoint under FINAL_HOLD_TRIM_PS of hold slack on the routed,
+# extracted database takes slower flavours on its path, keeping the worst
+# setup slack at FINAL_HOLD_TRIM_SETUP_PS or where it was (flow/hold_trim.tcl):
+# the ECO's reroute took three egress scan links from +8.1 to -5.5 ps at FF
+# in R36
+FINAL_HOLD_TRIM          = 1
+FINAL_HOLD_TRIM_PS       = 4
+FINAL_HOLD_TRIM_SETUP_PS = 15
 FINAL_FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
 FINAL_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 GDS_MACRO_LEFS   = $(SRAM_LEF) $(FLOORPLAN_TILE_LEF)

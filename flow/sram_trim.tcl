@@ -14,8 +14,7 @@
 # and the two extractions of that net). Only a measure after the reroute
 # sees that.
 #
-# The flavours of one cell share their layout apart from the threshold
-# implant, so a swap keeps every wire and needs no new route. An RVT leaf
+# A flavour swap keeps every wire (flow/trim_procs.tcl). An RVT leaf
 # in place of an LVT one made u_line5's lead 12.8 ps shorter at SS and
 # 4.4 ps at FF (R34's final database), which also narrows the 45 to 50 ps by
 # which the SS lead exceeds the FF one. Each SRAM's leaf buffer takes the
@@ -26,22 +25,12 @@
 
 source flow/common.tcl
 source flow/cts_balance.tcl
+source flow/trim_procs.tcl
 
-load_stage $::env(FINAL_SOURCE)
-read_constraints_built
-set_parasitics
-
-# Extracted as the final stage extracts. Extraction rewrites the database's
-# wires in its own order, and a DEF written after it streamed to a GDS that
-# lost wires and vias (the first R35: 5 shapes missing, M2 and M3 spacing
-# and V1 enclosure errors in sign-off's DRC), so this session only measures:
-# the chosen flavours are applied to a fresh copy of the database at the end
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FINAL_RCX_RULES)
-write_spef $build/sram_trim.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build/sram_trim.spef
-}
+# Extracted as the final stage extracts. This session only measures: the
+# chosen flavours are applied to a fresh copy of the database at the end
+# (flow/trim_procs.tcl)
+load_extracted sram_trim.spef
 foreach corner {slow fast} {
     if {$corner ni $::env(CORNERS)} {
         utl::error FLW 207 "sram_trim.tcl needs the slow and fast corners, not '$::env(CORNERS)'."
@@ -88,22 +77,6 @@ if {[llength $leaves] != 32} {
     utl::error FLW 209 "Found [llength $leaves] SRAM leaf clock buffers, not 32."
 }
 
-# The master of a cell in another flavour: the kit names the flavour last
-proc flavour_of {master} {
-    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
-        utl::error FLW 210 "[$master getName] has no threshold flavour in its name."
-    }
-    return $flavour
-}
-proc in_flavour {master flavour} {
-    regsub {_(L|R|SL)$} [$master getName] "_$flavour" name
-    set found [[ord::get_db] findMaster $name]
-    if {$found eq "NULL"} {
-        utl::error FLW 211 "No master $name."
-    }
-    return $found
-}
-
 # Lead at both corners and the worst hold slack of the SRAM's data, address
 # and control inputs, at the corners loaded
 proc measure {entry} {
@@ -130,10 +103,6 @@ proc measure {entry} {
 }
 proc miss {slow fast} {
     return [expr {max($slow - $::middle, $::middle - $fast)}]
-}
-
-proc worst {min_max} {
-    return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
 }
 
 set original [dict create]
@@ -220,23 +189,5 @@ foreach entry $leaves {
     set inst [lindex $entry 0]
     dict set chosen [$inst getName] [[$inst getMaster] getName]
 }
-set copy [odb::dbDatabase_create]
-odb::read_db $copy $build/$::env(FINAL_SOURCE).odb
-set copy_block [[$copy getChip] getBlock]
-set swapped 0
-dict for {name master_name} $chosen {
-    set inst   [$copy_block findInst $name]
-    set master [$copy findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        utl::error FLW 215 "$name or $master_name not found in the copy of the database."
-    }
-    if {[[$inst getMaster] getName] ne $master_name} {
-        $inst swapMaster $master
-        incr swapped
-    }
-}
-if {$swapped != $changed} {
-    utl::error FLW 216 "$swapped flavour swaps made on the copy, $changed chosen."
-}
-odb::write_db $copy $build/eco_trim.odb
+set swapped [save_swaps_on_copy $chosen $::env(FINAL_SOURCE) eco_trim $changed]
 utl::info FLW 217 "$swapped SRAM clock leaves swapped on a copy of $::env(FINAL_SOURCE).odb, saved as eco_trim.odb."
