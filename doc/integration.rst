@@ -345,22 +345,21 @@ before chip sign-off.
 ===============
 
 The tile is signed off (runs R20, R22, R28, R31 and R34, SIGNOFF PASS).
-The top is not. Its last whole sign-off, on R34, gave SIGNOFF OPEN with
-the macro overlap alone. The head's flow builds R36, on which no whole
-sign-off has run; its slack check and the project's own checks leave
-the misses below, which stand in the project's pending list. The
-hold-buffer share over all modes, missed on R34 and R35 (8.03%), passes
-on R36 (7.69%), and so does the SRAM clock lead.
+The top is not. Its whole sign-off on R37, the top that the head's flow
+builds, passed every check but two: the macro overlap, which stands in
+the project's pending list, and ``levels``, which found no run of the
+tile's own sign-off in that run's build folder (SIGNOFF FAIL; the tile's
+GDS is R34's, signed off by its own run, and ``levels`` passes with that
+run's folder in place). Hold, the hold-buffer share over all modes and
+the SRAM clock lead pass there and in the project's own checks. The
+whole run counted the tiles' power from their Liberty alone; the top's
+power with the tiles' own is R36's 453.9 mW.
 
 ================================ =====================================================================
 Miss                             Figure and cause
 ================================ =====================================================================
-hold at the top                  -5.5 ps at FF, -5.2 ps at SS, in every mode, on three scan links
-                                 from egress band 2 into band 1 (R36 slack check); the ECO repairs
-                                 hold before it routes every wire again, and that reroute took
-                                 13.6 ps from these links
 macro overlap                    sign-off compares bounding boxes, so each SRAM in a notch reads
                                  as overlapping its tile; the project's floorplan check holds every
                                  SRAM to its tile's L instead (a ``tool:`` row, tried again on
-                                 every routed top up to R36)
+                                 every routed top up to R37)
 ================================ =====================================================================

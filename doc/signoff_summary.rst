@@ -1,6 +1,6 @@
 .. Written by scripts/signoff_summary.py from the sign-off reports in build/signoff/LEVEL
    and the own checks in build/checks/layout. It is regenerated, not edited, with
-   make signoff-summary RUN=R34
+   make signoff-summary RUN="phv_stage=R34 phv_top=R37"
 
 =====================================
 Quarry-PHV Sign-off Summary
@@ -17,14 +17,14 @@ The sign-off verdict of each level is given below.
 Level         Run Sign-off verdict Sign-off version
 ============= === ================ ================
 ``phv_stage`` R34 PASS             1.6d
-``phv_top``   R34 OPEN             1.6d
+``phv_top``   R37 FAIL             1.6d
 ============= === ================ ================
 
 The reports qualify their figures as follows. Figures that rest on these views are estimates.
 
 - phv_top: paths that touch fakeregfile_64x64 are estimates: the timing views are typical only
 - phv_top: timed by the project's Liberty views as given, not flat: phv_stage
-- phv_top: the power of fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+- phv_top: the power of fakeregfile_64x64, phv_stage is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
 2 Timing
 ========
@@ -52,19 +52,19 @@ capture FF     +1,061.4       0              0 of 10,120  +0.4          0       
 2.2 ``phv_top``
 ---------------
 
-The timing of ``phv_top`` in each mode is given below (run R34).
+The timing of ``phv_top`` in each mode is given below (run R37).
 
 ======= ====== ============== ============== ============ ============= ============= =========== ===
 Mode    Corner Setup WNS (ps) Setup TNS (ps) Setup misses Hold WNS (ps) Hold TNS (ps) Hold misses Run
 ======= ====== ============== ============== ============ ============= ============= =========== ===
-func    SS     +44.3          0              0 of 23,361  +18.8         0             0 of 23,287 R34
-func    FF     +290.8         0              0 of 23,361  +4.3          0             0 of 23,287 R34
-bist    SS     +44.3          0              0 of 23,361  +18.8         0             0 of 23,287 R34
-bist    FF     +290.8         0              0 of 23,361  +4.3          0             0 of 23,287 R34
-shift   SS     +209.9         0              0 of 23,374  +18.8         0             0 of 23,279 R34
-shift   FF     +517.7         0              0 of 23,374  +3.2          0             0 of 23,279 R34
-capture SS     +209.9         0              0 of 23,374  +18.8         0             0 of 23,279 R34
-capture FF     +517.7         0              0 of 23,374  +3.2          0             0 of 23,279 R34
+func    SS     +20.3          0              0 of 23,361  +20.9         0             0 of 23,287 R37
+func    FF     +257.4         0              0 of 23,361  +3.0          0             0 of 23,287 R37
+bist    SS     +20.3          0              0 of 23,361  +20.9         0             0 of 23,287 R37
+bist    FF     +257.4         0              0 of 23,361  +3.0          0             0 of 23,287 R37
+shift   SS     +332.2         0              0 of 23,374  +20.9         0             0 of 23,279 R37
+shift   FF     +578.7         0              0 of 23,374  +3.0          0             0 of 23,279 R37
+capture SS     +332.2         0              0 of 23,374  +20.9         0             0 of 23,279 R37
+capture FF     +578.7         0              0 of 23,374  +3.0          0             0 of 23,279 R37
 ======= ====== ============== ============== ============ ============= ============= =========== ===
 
 3 Hold Buffers
@@ -77,11 +77,11 @@ Level         Modes               Buffers Area (um2) Share (%) Limit (%) Check R
 ============= =================== ======= ========== ========= ========= ===== ===
 ``phv_stage`` func, bist, capture 1709    124.59     2.99      8.0       PASS  R34
 ``phv_stage`` shift               1860    135.59     3.25      8.0       PASS  R34
-``phv_top``   func, bist, capture 5200    432.71     7.52      8.0       PASS  R34
-``phv_top``   shift               416     32.19      0.56      8.0       PASS  R34
+``phv_top``   func, bist, capture 4659    412.02     7.18      8.0       PASS  R37
+``phv_top``   shift               406     31.64      0.55      8.0       PASS  R37
 ============= =================== ======= ========== ========= ========= ===== ===
 
-The total of hold buffers is 3,525 in ``phv_stage`` and 5,583 in ``phv_top``.
+The total of hold buffers is 3,525 in ``phv_stage`` and 5,033 in ``phv_top``.
 
 4 Static IR Drop
 ================
@@ -95,10 +95,10 @@ Level         Activity Rail Drop (mV) Drop (%) Limit (%) Run
 ``phv_stage`` workload VSS  2.71      0.388    0.6       R34
 ``phv_stage`` shift    VDD  0.37      0.053    0.6       R34
 ``phv_stage`` shift    VSS  0.34      0.048    0.6       R34
-``phv_top``   workload VDD  8.70      1.243    1.8       R34
-``phv_top``   workload VSS  9.25      1.321    1.8       R34
-``phv_top``   shift    VDD  3.12      0.446    1.8       R34
-``phv_top``   shift    VSS  3.27      0.467    1.8       R34
+``phv_top``   workload VDD  8.51      1.216    1.8       R37
+``phv_top``   workload VSS  9.09      1.298    1.8       R37
+``phv_top``   shift    VDD  3.12      0.446    1.8       R37
+``phv_top``   shift    VSS  3.26      0.466    1.8       R37
 ============= ======== ==== ========= ======== ========= ===
 
 The worst workload drop lies at the instances below.
@@ -122,6 +122,6 @@ Level         Activity                            Corner Power (mW) Run
 ============= =================================== ====== ========== ===
 ``phv_stage`` workload (test=workload, mode func) TT     19.96      R34
 ``phv_stage`` scan shift                          TT     3.49       R34
-``phv_top``   workload (test=workload, mode func) TT     454.04     R34
-``phv_top``   scan shift                          TT     93.22      R34
+``phv_top``   workload (test=workload, mode func) TT     294.29     R37
+``phv_top``   scan shift                          TT     93.22      R37
 ============= =================================== ====== ========== ===

@@ -53,6 +53,7 @@ R34    phv_top     cts        +13.2       0            -92.9     -         -    
 R34    phv_top     final      +44.3       0            +3.2      0         0      6,006
 R35    phv_top     final      +44.3       0            +4.6      0         0      6,006
 R36    phv_top     final      +20.3       0            -5.5      0         0      5,989
+R37    phv_top     final      +20.3       0            +3.0      0         0      5,989
 ====== =========== ========== =========== ============ ========= ========= ====== ==============
 
 R03 is the synthesis study that set ``PROFILES``. R10 and R12 are full
@@ -180,3 +181,10 @@ modes passes at 7.69% (R34, R35: 8.03%). Hold misses by 5.5 ps at FF on
 three egress scan links that the ECO's reroute moved after its hold
 sessions, so R36 is not a layout to deliver; no whole sign-off ran.
 
+R37 is R36's ECO database through the head's final stage, which now
+trims hold by threshold swaps on the routed, extracted top (commit
+1f2f78b: 35 cells L to R, no wire moved); its row is its whole
+sign-off. Hold +3.0 ps at FF in every mode, every own check passes,
+and the whole sign-off passed 27 checks with macros open on its
+``tool:`` row and ``levels`` failed for want of the tile's sign-off
+folder in the run's clone (SIGNOFF FAIL; ``levels`` passes with it).

@@ -19,16 +19,16 @@ phv_top,bench_cycles,467
 phv_top,bench_vectors_per_cycle,1
 phv_top,bench_workload_end_ns,383.143
 phv_top,bench_workload_start_ns,135.134
-phv_top,cell_area_um2,5755.95
+phv_top,cell_area_um2,5739.39
 phv_top,core_area_um2,122914
 phv_top,die_area_um2,125480
 phv_top,excepted_endpoints,676
 phv_top,exceptions,24
-phv_top,hold_slack_ns,0.003157
+phv_top,hold_slack_ns,0.002998
 phv_top,max_delays_ns,31.353
 phv_top,period_ns,0.943
-phv_top,power_mw,454.037
-phv_top,setup_slack_ns,0.044311
+phv_top,power_mw,294.292
+phv_top,setup_slack_ns,0.020269
 phv_top,synth_cells,21521
 phv_top,timed_endpoints,93298
-phv_top,wire_length_um,875233
+phv_top,wire_length_um,876002

@@ -42,18 +42,27 @@ overlap's `tool:` row alone open. R35 is R34's routed top with the
 final stage's trim of the SRAM clock leaves; it meets every own check
 but the hold-buffer share over all modes (8.03% against 8%).
 
-The head's flow (commit 4550832) builds R36: the pair reset registers,
-which are the references of their pairs' port budgets in shift, are
-clocked through strings of SLVT delay buffers, so that at FF they no
-longer run 18 to 46 ps ahead of their pairs' tiles, and the shift hold
-repair no longer delays every input of the pairs. R36, the top from
-its tree stage on R34's placement, passes the hold-buffer share (7.69%
-over all modes), but misses hold by 5.5 ps at FF (3 endpoints, every
-mode) on scan links from egress band 2 into band 1, which the ECO's
-reroute moved after its hold sessions (sign-off's slack check on R36).
-R36 is therefore not signed off, and no whole sign-off ran on it. The
-top figures below are R36's where a row names R36, else those of the
-run named.
+The head's flow builds R37. The pair reset registers, which are the
+references of their pairs' port budgets in shift, are clocked through
+strings of SLVT delay buffers (commit 4550832), so that at FF they no
+longer run 18 to 46 ps ahead of their pairs' tiles and the shift hold
+repair no longer delays every input of the pairs: the hold-buffer share
+over all modes is 7.69% (R36). The final stage then trims hold on the
+routed, extracted top by threshold swaps (commit 1f2f78b), which
+repairs what the ECO's reroute of every wire took after its hold
+sessions (R36: -5.5 ps at FF on three egress scan links). R37, that
+top from the final stage on R36's ECO database, had its whole sign-off:
+every check passed but two. `macros` stays open on its `tool:` row,
+and `levels` failed because the clone that built R37 held no run of the
+tile's own sign-off in its build folder ("no run of its own has judged
+this GDS"), so the verdict was SIGNOFF FAIL. The tile's GDS is R34's,
+which its own run signed off; with that run's folder in place, `levels`
+passed alone (`--only levels`). For the same reason the whole run
+counted the tiles' power from their Liberty alone: its 294.3 mW and its
+workload IR drop (1.216% VDD, 1.298% VSS) leave out the tiles' own
+power, where R36's run with the tile's folder read 453.9 mW and 1.243%
+and 1.321%. The top figures below are R37's where a row names R37,
+else those of the run named.
 
 ## Targets and results
 
@@ -77,7 +86,7 @@ Each figure names the run behind it (records in `runs/`).
 | Tile clock tree, slow / fast | | 225.4 to 262.3 ps (skew 36.9) / 129.6 to 161.8 ps (skew 32.2) | R28, `clock-trees` (R20, R22 the same) |
 | `make signoff` from a clean checkout | within a session's 6 hours | 4 h 35 min: tile 38 min, top 1 h 45 min, top sign-off 1 h 49 min, own checks 23 min (R28); on slower machines not run whole: tile 1 h 33 min at 8 threads and 1 h 13 min at 14, tile sign-off 52 and 53 min, the top's stages from synthesis to GDS 2 h 25 min (R34, without its restarts), so that with a top sign-off at twice R28's time a whole run takes about eight hours there, **missed** | R28, R32, R34 |
 | Hold-buffer share of cell area, tile | under 8% | 2.99% func, 3.25% shift, 6.16% all | R28, `layout-figures` (R20, R22 the same) |
-| SLVT share of cells | at most 32% | tile 1.1%, top 3.6% (R34: 3.3%) | R28 and R36, `layout-figures` |
+| SLVT share of cells | at most 32% | tile 1.1%, top 3.6% (R34: 3.3%) | R28, R36 and R37, `layout-figures` |
 | Scan chains | 36, within 10% at each level | tile 4 x 1,203; top 1,546 to 1,547 | R28 and R34, `layout-figures`, stitch report |
 | Tile scan wiring | | 16,274 um of SI links, longest 43.8 um (R12: 96,854 um, 76.1 um) | R18 placement |
 | Top setup / hold after its trees (estimate) | 0 | +13.2 ps / +21.1 ps SS, +5.1 ps FF; then at FF alone, func -6.1 to +9.1 ps (455 buffers) and shift +4.5 to +10.0 ps (621) | R28 |
@@ -85,25 +94,25 @@ Each figure names the run behind it (records in `runs/`).
 | Top global-route overflow | 0 | 0, with clock nets on M6 and M7, before and after the repair at global route (R17 on R12's tile: 123) | R28 |
 | Top detailed route | 0 violations | 0 after 10 iterations, the stage 54 min at 12 threads on the slower machine (R31: 1 left after 64, which the ECO's route of every wire clears; R28: 0 after 41, 38 min at 12; R32: 1 left, 1 h 35 min at 12; R33 with the limit of 20: 1 left, 1 h 04 min at 12) | R34, R31, R32, R33 |
 | Top ECO detailed route | 0 violations | 0 after 9 iterations, 44 min at 12 threads on the slower machine (R31: 0 after 31, 40 min at 10; R28: 0 after 25, 35 min at 12; R33: 0 after 17, 59 min at 12) | R34, R31, R33 |
-| Top setup WNS / TNS, SS / FF | 0 | R36: +20.3 ps / 0 at SS, +258.3 ps at FF (sign-off's slack check); R34: func and bist +44.3 ps / 0, +290.8 ps at FF, shift and capture +209.9 ps / 0, +517.7 ps at FF, R34's whole sign-off, and R35's slack check passing 84 of 84 (R33: -1.6 ps / -3.1 ps at SS in func and bist, **missed**, with the ECO's setup margin of 10 ps) | R36 slack check, R34 sign-off, R35 slack check, R33 |
-| Top hold, shift and capture, SS / FF | 0 | R36: -5.2 ps / -5.5 ps, 3 endpoints at FF (egress scan links from band 2 into band 1), **missed**; R34: +18.8 ps / +3.2 ps, TNS 0 | R36 slack check, R34 sign-off, R35 slack check passing |
-| Top hold, func and bist, SS / FF | 0 | R36: -5.2 ps / -5.5 ps on the same scan links, **missed**; R34: +18.8 ps / +4.3 ps, TNS 0 (R25: -11.6 ps at FF on the egress copy) | R36 slack check, R34 sign-off, R35 slack check passing |
-| Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R35 and R34 sign-off `electrical` |
-| Top DRC / LVS | clean | pass / pass (R36 sign-off `--only`, R35 and R34 sign-off; R15: 82,661 V6 markers; the first R35, whose trim saved an extracted database, failed DRC) | R36, R35, R34 sign-off |
-| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.243% VDD, 1.321% VSS, the same on R34 and R36 (R31: 1.248%, 1.335%) | R36 sign-off `--only`, R34 sign-off |
-| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.466% VSS (R34 and R35: 0.446%, 0.467%) | R36, `ir-shift` |
-| Top clock trees, domain means, SS / FF | within 30 ps | spread 14.8 ps / 14.2 ps on sign-off's parasitics (R35: 28.4 / 14.6; R31: 6.7 / 8.7) | R36, `clock-trees` |
+| Top setup WNS / TNS, SS / FF | 0 | R37: func and bist +20.3 ps / 0 at SS, +257.4 ps at FF; shift and capture +332.2 ps / 0, +578.7 ps at FF (the ECO's setup margin is 20 ps; R34: +44.3 ps in func and bist; R33: -1.6 ps / -3.1 ps at SS in func and bist, **missed**, with a margin of 10 ps) | R37 sign-off, R34 sign-off, R33 |
+| Top hold, shift and capture, SS / FF | 0 | R37: +20.9 ps / +3.0 ps, +10.9 ps at TT, TNS 0 (R36 before the hold trim: -5.2 ps / -5.5 ps on 3 egress scan links, **missed**; R34: +18.8 ps / +3.2 ps) | R37 sign-off, R36 slack check, R34 sign-off |
+| Top hold, func and bist, SS / FF | 0 | R37: +20.9 ps / +3.0 ps, +10.9 ps at TT, TNS 0 (R36: -5.2 ps / -5.5 ps, **missed**; R34: +18.8 ps / +4.3 ps; R25: -11.6 ps at FF on the egress copy) | R37 sign-off, R36 slack check, R34 sign-off |
+| Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R37, R35 and R34 sign-off `electrical` |
+| Top DRC / LVS | clean | pass / pass (R37 whole sign-off; R15: 82,661 V6 markers; the first R35, whose trim saved an extracted database, failed DRC) | R37, R36, R35, R34 sign-off |
+| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.243% VDD, 1.321% VSS with the tiles' own power (R36 and R34; R31: 1.248%, 1.335%); R37's whole run, which counted the tiles from their Liberty alone, 1.216% and 1.298% | R36 sign-off `--only`, R34 sign-off, R37 sign-off |
+| Top static IR drop, shift | 1.8% | 0.446% VDD, 0.466% VSS (R34 and R35: 0.446%, 0.467%) | R37 and R36, `ir-shift` |
+| Top clock trees, domain means, SS / FF | within 30 ps | spread 14.8 ps / 14.2 ps on sign-off's parasitics (R35: 28.4 / 14.6; R31: 6.7 / 8.7) | R37 and R36, `clock-trees` |
 | Top port registers from their tree's mean | 5% of the period | within 25.3 ps at SS and 21.3 ps at FF (R31: 27.5 and 22.8) | R34, `clock-trees`; sign-off `clocks` on R31 |
-| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 63.4 to 86.4 ps / 29.5 to 60.9 ps, pass, on sign-off's parasitics, with the final stage's trim of the SRAM clock leaves (R35: 53.1 to 84.8 / 39.2 to 51.3 ps; R34 without the trim: 65.4 to 97.4 ps at SS, u_line5 over 96, failed) | R36, R35, R34, `clock-trees` |
-| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.4% of the rows, SLVT 3.6%, hold buffers 7.18% func and 0.55% shift, 7.69% over the modes, which the check holds to 8% as well (R34 and R35: 7.52%, 0.56% and 8.03%, failed; R31: 7.59% over the modes) | R36, `layout-figures` |
-| Flat timing across both levels | 0 | R36: fails in all eight runs on the same hold misses as sign-off (-5.2 ps at SS, 1 path; -5.5 ps at FF, 3 paths), setup +20.1 ps at SS in func and bist, **missed**; R34 and R35: pass in all eight runs, setup +44.0 ps at SS, hold +4.3 ps at FF in func and bist and +6.0 ps in shift and capture | R36, R35 and R34 netlists, `flat-timing` |
+| SRAM clock lead on the write registers, SS / FF | 60 +- 36 ps | 63.4 to 86.4 ps / 29.5 to 60.9 ps, pass, on sign-off's parasitics, with the final stage's trim of the SRAM clock leaves (R35: 53.1 to 84.8 / 39.2 to 51.3 ps; R34 without the trim: 65.4 to 97.4 ps at SS, u_line5 over 96, failed) | R37 and R36, R35, R34, `clock-trees` |
+| Top utilization, SLVT, hold buffers | hold buffers under 8% in func and in shift | 15.4% of the rows, SLVT 3.6%, hold buffers 7.18% func and 0.55% shift, 7.69% over the modes, which the check holds to 8% as well (R34 and R35: 7.52%, 0.56% and 8.03%, failed; R31: 7.59% over the modes) | R37 and R36, `layout-figures` |
+| Flat timing across both levels | 0 | R37: pass in all eight runs, setup +20.1 ps at SS in func and bist and +332.2 ps in shift and capture, hold +3.0 ps at FF and +20.9 ps at SS in every mode (R36: -5.5 ps at FF, **missed**; R34 and R35: pass, setup +44.0 ps, hold +4.3 ps at FF) | R37, R36, R35 and R34 netlists, `flat-timing` |
 | Top outline | at most 128,000 um2 | 125,480 um2 (1,073.304 x 116.910 um; strip 26 um, egress 40 um) | R34 sign-off (R22 floorplan the same) |
-| Scan shift, final netlists | every chain | 36 chains, 44,683 flops in their described order (R31: 44,678) | R36, R35 and R34, `scan-shift` |
-| Reset, four-state, final netlists | no control output unknown | pass | R36, R35 and R34, `reset-four-state` |
-| `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,618.7 ps (R34 and R35: 3,701.8 ps) | R36, `scan-enable-settle` |
+| Scan shift, final netlists | every chain | 36 chains, 44,683 flops in their described order (R31: 44,678) | R37, R36, R35 and R34, `scan-shift` |
+| Reset, four-state, final netlists | no control output unknown | pass | R37, R36, R35 and R34, `reset-four-state` |
+| `scan_enable` settling | 10 ns | tile 835.1 ps, top 3,618.5 ps (R36: 3,618.7 ps; R34 and R35: 3,701.8 ps) | R37, `scan-enable-settle` |
 | Bench coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20 (the survivor equivalent); tile 29 of 30, 19 of 20 | `signoff --only mutants` in `make ci` |
-| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R36, R35 and R34 netlists, `bist-netlist` |
+| Memory BIST, final netlists | passes; one stuck-at bit reports its line | pass; SRAM 22 alone reported | R37, R36, R35 and R34 netlists, `bist-netlist` |
 
 ## Status
 
@@ -118,20 +127,16 @@ Closed: the tile, signed off in R20 (setup +41.9 ps at SS, hold +0.4 ps
 at FF, DRC, LVS, IR and gate-level simulation clean), its ECO stage with
 the hold round at the fast corner alone.
 
-Open: the top. Its last whole sign-off gave SIGNOFF OPEN on R34, the
-head's RTL: 28 checks passed (setup +44.3 ps at SS in func and bist,
-+209.9 ps in shift and capture; hold +18.8 ps at SS, +4.3 ps at FF in
-func and bist and +3.2 ps in shift and capture; DRC, LVS, IR, power,
-electrical, clocks, SDC, routing and the rest), and only the macro
-overlap's `tool:` row was left. R34 and R35 failed the own hold-buffer
-share over all modes (8.03%). The head's flow builds R36, which passes
-that share (7.69%), the own clock trees, scan shift, four-state reset
-and BIST on its netlists, and sign-off's lock, design, size, structure,
-equiv, LVS, DRC, grid, crossings, placement, parasitics, electrical,
-corners, power, IR and routing checks (macros open on its `tool:` row),
-but misses hold by 5.5 ps at FF in sign-off's slack check (three egress
-scan links); sign-off's four timing audits and function checks were not
-run on it, and no whole sign-off ran on it. No whole `make signoff` from a clean checkout has run on this
+Open: the top. Its last whole sign-off, on R37 (the head's flow), passed
+27 checks (setup +20.3 ps at SS in func and bist, +332.2 ps in shift
+and capture; hold +20.9 ps at SS, +10.9 ps at TT and +3.0 ps at FF in
+every mode; DRC, LVS, IR, power, electrical, clocks, exceptions,
+constrained, SDC, routing, the bench, coverage, mutants, gate-level
+simulation and the rest), left the macro overlap open on its `tool:`
+row, and failed `levels` for want of the tile's run in the clone's
+build folder (SIGNOFF FAIL; `levels` passes with it). Every own check
+passes on R37, the hold-buffer share over all modes among them
+(7.69%). No whole `make signoff` from a clean checkout has run on this
 machine, where it would take about eight hours.
 
 ## RTL freeze
@@ -171,7 +176,7 @@ file hashes in `build/LEVEL/STAGE.manifest`).
 | `cts` | `flow/cts.tcl`, `flow/cts_balance.tcl`, `flow/hold_mode.tcl` | clock trees, setup and hold repair on propagated clocks; at the top a tap for each unit with a trunk from its clock multiplexer, trees under the taps, pair trunks to the tiles and an early branch for each line's SRAMs, balanced by script at the slow corner; then, at the top, hold repair under the func and shift constraints of sign-off, each in a session with the fast corner alone |
 | `route` | `flow/route.tcl` | global route (stops above the level's overflow limit), repair on its parasitics, detailed route |
 | `eco` | `flow/eco.tcl`, `flow/eco_clocks.tcl`, `flow/hold_mode.tcl`, `flow/eco_hold.tcl` | each level's last repairs on its extracted wires, in sessions: a buffer at every port (the tile; the top buffers its ports at placement), slew, setup and hold repair at both corners (a 30% slew margin at the top); at the top, its clocks on the same extraction (a buffer at the `clk` pin, the pair reset strings spread, a buffer at each tile's `rst_n` pin and a repeater on a long reset wire, every tap and pair trunk delayed to one mean at SS, each SRAM's clock buffer sized for its lead), then hold under sign-off's func and shift constraints, each with the fast corner alone (at the top with the kit's HB4xp67 delay cells as hold buffers, `ECO_HOLD_DELAY_CELLS`); then hold repair under the flow's constraints with the fast corner loaded alone, so that the port budgets' reference register is the one sign-off uses, and every signal wire removed and the design routed again from the incremental global route's guides |
-| `final` | `flow/sram_trim.tcl` (top), `flow/final.tcl` | at the top, each SRAM's clock leaf buffer in the threshold flavour (L, R or SL, one layout) whose lead on its line's write registers misses the window's middle least at SS and FF on the routed and extracted database, with 10 ps of hold slack kept at the SRAM's inputs (no wire changes); then fill, final database, netlist, DEF and extracted timing |
+| `final` | `flow/sram_trim.tcl`, `flow/hold_trim.tcl` (top), `flow/trim_procs.tcl`, `flow/final.tcl` | at the top, each SRAM's clock leaf buffer in the threshold flavour (L, R or SL, one layout) whose lead on its line's write registers misses the window's middle least at SS and FF on the routed and extracted database, with 10 ps of hold slack kept at the SRAM's inputs; then each endpoint under 4 ps of hold there takes slower flavours on its path's cells, launching register first, keeping the worst setup slack at 15 ps or where it was (no wire changes in either trim); then fill, final database, netlist, DEF and extracted timing |
 | `gds` | Makefile | the DEF streamed with the cells' layouts by the flow's KLayout script |
 | `abstract` | `flow/abstract.tcl` | the tile's LEF and its Liberty views, one corner a session: setup values at the late data-pin transitions and the early clock-pin transition that the routed top gives the tiles (`constraints/views/`, generated by `scripts/view_transitions.tcl`), hold values at an ideal data edge and the late clock |
 
@@ -200,15 +205,15 @@ write-bus registers, as the ECO's clock session reads it, and on the
 registers that start the SRAM's own inputs, as `clock-trees` reads it
 (usage in its header; R32).
 
-On R36 (the top that the head's flow builds; the checks run by hand in
+On R37 (the top that the head's flow builds; the checks run by hand in
 its build folder, on sign-off's parasitics): `scan-shift`,
 `reset-four-state`, `bist-netlist`, `clock-trees` (both corners; SRAM
 leads 63.4 to 86.4 ps at SS and 29.5 to 60.9 ps at FF, domain means
 within 14.8 ps), `layout-figures` (hold buffers 7.69% over the modes,
-7.18% func, 0.55% shift), `scan-enable-settle` (top 3,618.7 ps) and
-`ir-shift` passed; `flat-timing` failed in all eight runs on the hold
-misses that sign-off's slack check reports (-5.2 ps at SS, -5.5 ps at
-FF, egress scan links). On R35: every own check passed but
+7.18% func, 0.55% shift), `flat-timing` (all eight runs; hold +3.0 ps
+at FF), `scan-enable-settle` (top 3,618.5 ps) and `ir-shift` passed.
+R36, before the hold trim, gave the same but `flat-timing`, which
+failed on three egress scan links (-5.5 ps at FF). On R35: every own check passed but
 `layout-figures`, on the hold-buffer share over all modes (8.03%). R34
 gave the same as R35, except that `clock-trees` failed at SS on
 u_line5's SRAM lead (93.3 to 97.4 ps, over 96).
@@ -262,14 +267,20 @@ through make and not in `make ci`.
 PASS with 27 checks passed after 53 min, every figure equal to R28's.
 `signoff run signoff/phv_top.toml --record -j 12` on R34's top ended in
 SIGNOFF OPEN after 3 h 21 min: 28 checks passed, and macros alone was
-open, on its `tool:` row. The run wrote `runs/signoff.csv` and, through
-`make signoff-summary RUN=R34`, `doc/signoff_summary.rst`. The same
+open, on its `tool:` row. The same
 command on R35's top had passed 21 checks and left macros open on the
 `tool:` row when it was stopped, with its timing audits still running
 (record R35). On R36 sign-off ran in parts (`--only`): slack failed on
 hold (-5.5 ps at FF), macros stayed open on its `tool:` row, and the
-other sixteen checks run passed; the timing audits and function checks
-were not run (record R36).
+other sixteen checks run passed (record R36). On R37 the whole run
+(3 h 45 min at `-j 12`) passed 27 checks, slack 84 of 84 among them,
+left macros open on its `tool:` row, and failed `levels`: the clone
+that built R37 lacked the tile's sign-off folder, which `make signoff`
+writes before the top's run. `levels` passed alone with that folder in
+place; the whole run's power and workload IR leave the tiles' own power
+out for the same reason (record R37). `runs/signoff.csv` and
+`doc/signoff_summary.rst` (`make signoff-summary RUN="phv_stage=R34
+phv_top=R37"`) come from that run.
 
 `signoff run signoff/phv_stage.toml --record -j 3` on the tile of R28
 (built from an empty folder by `make signoff`) ended in SIGNOFF PASS
@@ -279,7 +290,7 @@ on the same GDS gave the same.
 `signoff run signoff/phv_top.toml --record -j 12` on the top of R31
 ended in SIGNOFF OPEN after 1 h 53 min: 27 checks passed (setup +18.4 ps
 at SS, hold +3.8 ps at FF), and macros alone was open, on its `tool:`
-row. The run wrote `runs/signoff.csv`.
+row.
 
 `signoff run signoff/phv_top.toml --record -j 12` on the top of R28
 ended in SIGNOFF OPEN after 1 h 49 min: 27 checks passed, and macros
@@ -295,7 +306,7 @@ compares bounding boxes, so each SRAM in the notch of its L-shaped tile
 is reported as overlapping the tile. That item is a `tool:` row in
 `signoff/pending`, seen again with signoff 1.6d on the placement of
 R13, the clock-tree database of R14, the routed top of R15 and, tried
-again, the routed tops of R21, R22, R23, R24, R28, R29, R30, R31, R34, R35 and R36, and
+again, the routed tops of R21, R22, R23, R24, R28, R29, R30, R31, R34, R35, R36 and R37, and
 `scripts/check_floorplan.tcl`, which holds every SRAM to its tile's L
 outline, stands in for it. The tile's LEF states the L as an OVERLAP
 obstruction, the standard way, but the kit's technology LEF has no
@@ -374,10 +385,16 @@ other, R32). Its SS and FF leads come from one extraction, the flow's.
 
 The ECO's hold sessions repair on the extraction taken before the ECO
 routes every wire again, with an 8 ps margin; the reroute can take more
-than that. R36's routed top lost 13.6 ps on three scan links from
-egress band 2 into band 1, whose clocks the ECO's clock session left
-16 ps apart at FF, and missed hold by 5.5 ps (R25: -11.6 ps on the
-egress copy). No hold repair runs after that reroute.
+than that (R36: 13.6 ps on three scan links from egress band 2 into
+band 1, whose clocks the ECO's clock session left 16 ps apart at FF).
+The final stage's hold trim (`flow/hold_trim.tcl`) repairs after the
+reroute, but by threshold swaps alone: a path whose cells are all RVT
+already has nothing left to swap, and a miss larger than one flavour
+step (6.7 to 8.5 ps at FF for an SDFHx1 register L to R, R37) would stay. On R37
+the worst link keeps +3.0 ps at FF, under the trim's 4 ps margin, its
+launching register RVT. The trim times the flow's constraints with
+the slow and fast corners loaded, not each mode and corner alone as
+sign-off does.
 
 Other weaknesses found and left: the two placement loops in
 `flow/place_top.tcl` (clock multiplexers and pair reset registers)
@@ -426,8 +443,9 @@ removes every signal wire before its detailed route, as the tile's
 does. Rerouting only the changed nets was tried on the tile (R22) and
 left 851,501 violations at 70% of the router's first pass.
 
-`doc/signoff_summary.rst` holds R34's tile and top, from their whole
-sign-off runs. The figures of the
+`doc/signoff_summary.rst` holds R34's tile and R37's top, from their
+whole sign-off runs; its top power (294.3 mW) and workload IR rows
+leave the tiles' own power out (record R37). The figures of the
 top's IR drop in shift before R16 came from a bump reader that fed VDD
 at the VSS bumps too.
 
