@@ -352,8 +352,8 @@ tile's own sign-off in that run's build folder (SIGNOFF FAIL; the tile's
 GDS is R34's, signed off by its own run, and ``levels`` passes with that
 run's folder in place). Hold, the hold-buffer share over all modes and
 the SRAM clock lead pass there and in the project's own checks. The
-whole run counted the tiles' power from their Liberty alone; the top's
-power with the tiles' own is R36's 453.9 mW.
+whole run counted the tiles' power from their Liberty alone; with the
+tiles' own power the top's is 453.94 mW (R37, power check run alone).
 
 ================================ =====================================================================
 Miss                             Figure and cause

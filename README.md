@@ -60,8 +60,9 @@ which its own run signed off; with that run's folder in place, `levels`
 passed alone (`--only levels`). For the same reason the whole run
 counted the tiles' power from their Liberty alone: its 294.3 mW and its
 workload IR drop (1.216% VDD, 1.298% VSS) leave out the tiles' own
-power, where R36's run with the tile's folder read 453.9 mW and 1.243%
-and 1.321%. The top figures below are R37's where a row names R37,
+power; `--only power,ir` on R37 with the tile's folder in place passed
+both at 453.94 mW and 1.24% VDD, 1.32% VSS (R36: 453.9 mW, 1.243% and
+1.321%). The top figures below are R37's where a row names R37,
 else those of the run named.
 
 ## Targets and results
@@ -99,7 +100,7 @@ Each figure names the run behind it (records in `runs/`).
 | Top hold, func and bist, SS / FF | 0 | R37: +20.9 ps / +3.0 ps, +10.9 ps at TT, TNS 0 (R36: -5.2 ps / -5.5 ps, **missed**; R34: +18.8 ps / +4.3 ps; R25: -11.6 ps at FF on the egress copy) | R37 sign-off, R36 slack check, R34 sign-off |
 | Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R37, R35 and R34 sign-off `electrical` |
 | Top DRC / LVS | clean | pass / pass (R37 whole sign-off; R15: 82,661 V6 markers; the first R35, whose trim saved an extracted database, failed DRC) | R37, R36, R35, R34 sign-off |
-| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.243% VDD, 1.321% VSS with the tiles' own power (R36 and R34; R31: 1.248%, 1.335%); R37's whole run, which counted the tiles from their Liberty alone, 1.216% and 1.298% | R36 sign-off `--only`, R34 sign-off, R37 sign-off |
+| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.24% VDD, 1.32% VSS with the tiles' own power (R37 `--only power,ir`; R36 and R34: 1.243%, 1.321%; R31: 1.248%, 1.335%); R37's whole run, which counted the tiles from their Liberty alone, 1.216% and 1.298% | R36 sign-off `--only`, R34 sign-off, R37 sign-off |
 | Top static IR drop, shift | 1.8% | 0.446% VDD, 0.466% VSS (R34 and R35: 0.446%, 0.467%) | R37 and R36, `ir-shift` |
 | Top clock trees, domain means, SS / FF | within 30 ps | spread 14.8 ps / 14.2 ps on sign-off's parasitics (R35: 28.4 / 14.6; R31: 6.7 / 8.7) | R37 and R36, `clock-trees` |
 | Top port registers from their tree's mean | 5% of the period | within 25.3 ps at SS and 21.3 ps at FF (R31: 27.5 and 22.8) | R34, `clock-trees`; sign-off `clocks` on R31 |
@@ -278,7 +279,8 @@ left macros open on its `tool:` row, and failed `levels`: the clone
 that built R37 lacked the tile's sign-off folder, which `make signoff`
 writes before the top's run. `levels` passed alone with that folder in
 place; the whole run's power and workload IR leave the tiles' own power
-out for the same reason (record R37). `runs/signoff.csv` and
+out for the same reason, and `--only power,ir` with the folder in place
+passed at 453.94 mW (record R37). `runs/signoff.csv` and
 `doc/signoff_summary.rst` (`make signoff-summary RUN="phv_stage=R34
 phv_top=R37"`) come from that run.
 
