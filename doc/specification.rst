@@ -306,9 +306,9 @@ the BIST controller does the following.
    clears every flag of the delay lines. Vectors in flight are discarded.
    It closes the ingress from the edge after the one that sets ``busy``,
    and keys and the egress are idle from the second edge after it.
-   Transfers sampled up to the edge that sets ``busy`` are in flight. A
-   type write among them opens its drain window, and the rest are
-   discarded.
+   Transfers sampled up to the edge that sets ``busy`` are in flight.
+   Type writes among them are taken, each opening or joining a drain
+   window (section 6.3), and the rest are discarded.
 2. It runs a March C- test over all 32 SRAMs in parallel, once with a
    solid background of zeros and once with ones, driving addresses and
    data through the write bus and comparing read data beside each delay
