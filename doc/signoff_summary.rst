@@ -17,14 +17,14 @@ The sign-off verdict of each level is given below.
 Level         Run Sign-off verdict Sign-off version
 ============= === ================ ================
 ``phv_stage`` R34 PASS             1.6d
-``phv_top``   R37 FAIL             1.6d
+``phv_top``   R37 OPEN             1.6d
 ============= === ================ ================
 
 The reports qualify their figures as follows. Figures that rest on these views are estimates.
 
 - phv_top: paths that touch fakeregfile_64x64 are estimates: the timing views are typical only
 - phv_top: timed by the project's Liberty views as given, not flat: phv_stage
-- phv_top: the power of fakeregfile_64x64, phv_stage is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+- phv_top: the power of fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
 2 Timing
 ========
@@ -95,8 +95,8 @@ Level         Activity Rail Drop (mV) Drop (%) Limit (%) Run
 ``phv_stage`` workload VSS  2.71      0.388    0.6       R34
 ``phv_stage`` shift    VDD  0.37      0.053    0.6       R34
 ``phv_stage`` shift    VSS  0.34      0.048    0.6       R34
-``phv_top``   workload VDD  8.51      1.216    1.8       R37
-``phv_top``   workload VSS  9.09      1.298    1.8       R37
+``phv_top``   workload VDD  8.70      1.243    1.8       R37
+``phv_top``   workload VSS  9.24      1.321    1.8       R37
 ``phv_top``   shift    VDD  3.12      0.446    1.8       R37
 ``phv_top``   shift    VSS  3.26      0.466    1.8       R37
 ============= ======== ==== ========= ======== ========= ===
@@ -122,6 +122,6 @@ Level         Activity                            Corner Power (mW) Run
 ============= =================================== ====== ========== ===
 ``phv_stage`` workload (test=workload, mode func) TT     19.96      R34
 ``phv_stage`` scan shift                          TT     3.49       R34
-``phv_top``   workload (test=workload, mode func) TT     294.29     R37
+``phv_top``   workload (test=workload, mode func) TT     453.94     R37
 ``phv_top``   scan shift                          TT     93.22      R37
 ============= =================================== ====== ========== ===

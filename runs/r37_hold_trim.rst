@@ -147,9 +147,36 @@ with each tile counted at the 19.96 mW of its own run: power 453.94 mW,
 workload IR drop 1.24% VDD and 1.32% VSS in the IR tool's logs (R36:
 453.9 mW, 1.243% and 1.321%).
 
+Whole sign-off with the tile's sign-off in place
+-------------------------------------------------
+
+The same command ran again on the same top (head c700eb5, whose changes
+since 1f2f78b are documents and the pending list), in the same clone
+with the tile's sign-off folder of R34 in ``build/signoff/phv_stage``,
+as ``make signoff`` has it (02:26 to 05:59 UTC, 3 h 32 min, CI beside it
+for its first 30 minutes)::
+
+    PASS  lock, design, bench (16), coverage (3), size, structure, equiv (6), rtl (6),
+          gatesim (24), mutants (2), placement (4), lvs (7), drc (3), grid (7),
+          crossings (13), power (4), ir (2), parasitics (3), electrical (25),
+          corners (17), slack (84 of 84), clocks (38), exceptions (3),
+          constrained (33), sdc (39), routing (6), levels (1), goals (2)
+    OPEN  macros       10 of 11 items passed (the same 32 bounding-box overlaps, tool: row)
+    figures: cell_area_um2=5739.4 wire_length_um=8.76e+05 power_mw=453.94 period_ns=0.943
+             setup_slack_ns=0.020269 hold_slack_ns=0.002998 timed_endpoints=93298
+    SIGNOFF OPEN phv_top (not signed off): 28 passed; open: macros
+
+Against the first run, each check has the same verdict and item count
+but ``levels``, which found the tile's own run and passed, and the
+figures differ only in ``power_mw``: ``power`` counted each tile at the
+19.96 mW of that run ("each phv_stage counts with the 19.96 mW of its
+own run"), 453.94 mW in all, and ``ir`` read a workload drop of 1.243%
+VDD and 1.321% VSS (worst drop 8.70 mV and 9.24 mV in the IR tool's
+logs).
+
 ``make signoff-summary RUN="phv_stage=R34 phv_top=R37"`` wrote the
-sign-off summary from this run; its top power and workload IR rows are
-the whole run's, with the tiles' power left out as above.
+sign-off summary from this run, and ``runs/signoff.csv`` holds its
+figures.
 
 Verdict
 =======
@@ -158,7 +185,7 @@ The hold-buffer share over all modes passes (7.69%) on the top that the
 head's flow builds, and so does every other figure that R34 met: setup
 and hold in every mode and corner, the SRAM clock lead, the clock trees,
 port budgets, IR drop, DRC and LVS, utilization, SLVT share and chain
-balance, in sign-off and in the own checks. The whole sign-off's verdict
-is SIGNOFF FAIL on ``levels`` alone, a folder missing from the run's
-clone, not a property of the design; ``levels`` passes with it, and
-``macros`` stays open on its ``tool:`` row.
+balance, in sign-off and in the own checks. The whole sign-off with the
+tile's sign-off in place gives SIGNOFF OPEN, with ``macros`` alone open
+on its ``tool:`` row (the first whole run failed ``levels`` for want of
+that folder).

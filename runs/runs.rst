@@ -185,6 +185,7 @@ R37 is R36's ECO database through the head's final stage, which now
 trims hold by threshold swaps on the routed, extracted top (commit
 1f2f78b: 35 cells L to R, no wire moved); its row is its whole
 sign-off. Hold +3.0 ps at FF in every mode, every own check passes,
-and the whole sign-off passed 27 checks with macros open on its
-``tool:`` row and ``levels`` failed for want of the tile's sign-off
-folder in the run's clone (SIGNOFF FAIL; ``levels`` passes with it).
+and its whole sign-off, run again with the tile's own sign-off in
+place, is SIGNOFF OPEN with macros alone open on its ``tool:`` row (the
+first whole run, whose clone lacked the tile's sign-off folder, failed
+``levels``; record R37).

@@ -27,7 +27,7 @@ phv_top,exceptions,24
 phv_top,hold_slack_ns,0.002998
 phv_top,max_delays_ns,31.353
 phv_top,period_ns,0.943
-phv_top,power_mw,294.292
+phv_top,power_mw,453.938
 phv_top,setup_slack_ns,0.020269
 phv_top,synth_cells,21521
 phv_top,timed_endpoints,93298

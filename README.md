@@ -51,19 +51,12 @@ over all modes is 7.69% (R36). The final stage then trims hold on the
 routed, extracted top by threshold swaps (commit 1f2f78b), which
 repairs what the ECO's reroute of every wire took after its hold
 sessions (R36: -5.5 ps at FF on three egress scan links). R37, that
-top from the final stage on R36's ECO database, had its whole sign-off:
-every check passed but two. `macros` stays open on its `tool:` row,
-and `levels` failed because the clone that built R37 held no run of the
-tile's own sign-off in its build folder ("no run of its own has judged
-this GDS"), so the verdict was SIGNOFF FAIL. The tile's GDS is R34's,
-which its own run signed off; with that run's folder in place, `levels`
-passed alone (`--only levels`). For the same reason the whole run
-counted the tiles' power from their Liberty alone: its 294.3 mW and its
-workload IR drop (1.216% VDD, 1.298% VSS) leave out the tiles' own
-power; `--only power,ir` on R37 with the tile's folder in place passed
-both at 453.94 mW and 1.24% VDD, 1.32% VSS (R36: 453.9 mW, 1.243% and
-1.321%). The top figures below are R37's where a row names R37,
-else those of the run named.
+top from the final stage on R36's ECO database, had its whole sign-off
+with the tile's own sign-off run in place, as `make signoff` has it:
+SIGNOFF OPEN, with 28 checks passed and `macros` alone open, on its
+`tool:` row. Its workload power is 453.94 mW and its workload IR drop
+1.243% VDD and 1.321% VSS. The top figures below are R37's where a row
+names R37, else those of the run named.
 
 ## Targets and results
 
@@ -100,7 +93,7 @@ Each figure names the run behind it (records in `runs/`).
 | Top hold, func and bist, SS / FF | 0 | R37: +20.9 ps / +3.0 ps, +10.9 ps at TT, TNS 0 (R36: -5.2 ps / -5.5 ps, **missed**; R34: +18.8 ps / +4.3 ps; R25: -11.6 ps at FF on the egress copy) | R37 sign-off, R36 slack check, R34 sign-off |
 | Top max slew, port buffers | 0.32 ns; a buffer at every port | pass, with the ECO's 30% slew margin (R29, 20%: one pin at 0.3204 ns) | R37, R35 and R34 sign-off `electrical` |
 | Top DRC / LVS | clean | pass / pass (R37 whole sign-off; R15: 82,661 V6 markers; the first R35, whose trim saved an extracted database, failed DRC) | R37, R36, R35, R34 sign-off |
-| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.24% VDD, 1.32% VSS with the tiles' own power (R37 `--only power,ir`; R36 and R34: 1.243%, 1.321%; R31: 1.248%, 1.335%); R37's whole run, which counted the tiles from their Liberty alone, 1.216% and 1.298% | R36 sign-off `--only`, R34 sign-off, R37 sign-off |
+| Top static IR drop, workload, with 50 um bumps | 1.8% | 1.243% VDD, 1.321% VSS (R36 and R34: 1.243%, 1.321%; R31: 1.248%, 1.335%) | R37 sign-off, R36 sign-off `--only`, R34 sign-off |
 | Top static IR drop, shift | 1.8% | 0.446% VDD, 0.466% VSS (R34 and R35: 0.446%, 0.467%) | R37 and R36, `ir-shift` |
 | Top clock trees, domain means, SS / FF | within 30 ps | spread 14.8 ps / 14.2 ps on sign-off's parasitics (R35: 28.4 / 14.6; R31: 6.7 / 8.7) | R37 and R36, `clock-trees` |
 | Top port registers from their tree's mean | 5% of the period | within 25.3 ps at SS and 21.3 ps at FF (R31: 27.5 and 22.8) | R34, `clock-trees`; sign-off `clocks` on R31 |
@@ -128,14 +121,13 @@ Closed: the tile, signed off in R20 (setup +41.9 ps at SS, hold +0.4 ps
 at FF, DRC, LVS, IR and gate-level simulation clean), its ECO stage with
 the hold round at the fast corner alone.
 
-Open: the top. Its last whole sign-off, on R37 (the head's flow), passed
-27 checks (setup +20.3 ps at SS in func and bist, +332.2 ps in shift
-and capture; hold +20.9 ps at SS, +10.9 ps at TT and +3.0 ps at FF in
-every mode; DRC, LVS, IR, power, electrical, clocks, exceptions,
-constrained, SDC, routing, the bench, coverage, mutants, gate-level
-simulation and the rest), left the macro overlap open on its `tool:`
-row, and failed `levels` for want of the tile's run in the clone's
-build folder (SIGNOFF FAIL; `levels` passes with it). Every own check
+Open: the top. Its last whole sign-off, on R37 (the head's flow), is
+SIGNOFF OPEN: 28 checks passed (setup +20.3 ps at SS in func and
+bist, +332.2 ps in shift and capture; hold +20.9 ps at SS, +10.9 ps at
+TT and +3.0 ps at FF in every mode; DRC, LVS, IR, power, electrical,
+clocks, exceptions, constrained, SDC, routing, levels, the bench,
+coverage, mutants, gate-level simulation and the rest), and the macro
+overlap alone is open, on its `tool:` row. Every own check
 passes on R37, the hold-buffer share over all modes among them
 (7.69%). No whole `make signoff` from a clean checkout has run on this
 machine, where it would take about eight hours.
@@ -273,16 +265,13 @@ command on R35's top had passed 21 checks and left macros open on the
 `tool:` row when it was stopped, with its timing audits still running
 (record R35). On R36 sign-off ran in parts (`--only`): slack failed on
 hold (-5.5 ps at FF), macros stayed open on its `tool:` row, and the
-other sixteen checks run passed (record R36). On R37 the whole run
-(3 h 45 min at `-j 12`) passed 27 checks, slack 84 of 84 among them,
-left macros open on its `tool:` row, and failed `levels`: the clone
-that built R37 lacked the tile's sign-off folder, which `make signoff`
-writes before the top's run. `levels` passed alone with that folder in
-place; the whole run's power and workload IR leave the tiles' own power
-out for the same reason, and `--only power,ir` with the folder in place
-passed at 453.94 mW (record R37). `runs/signoff.csv` and
-`doc/signoff_summary.rst` (`make signoff-summary RUN="phv_stage=R34
-phv_top=R37"`) come from that run.
+other sixteen checks run passed (record R36). On R37, with the
+tile's own sign-off run in place, the whole run (3 h 32 min at `-j 12`)
+ended in SIGNOFF OPEN: 28 checks passed, slack 84 of 84 and levels
+among them, and macros alone was open, on its `tool:` row; power
+453.94 mW, workload IR drop 1.243% VDD and 1.321% VSS (record R37).
+`runs/signoff.csv` and `doc/signoff_summary.rst` (`make signoff-summary
+RUN="phv_stage=R34 phv_top=R37"`) come from that run.
 
 `signoff run signoff/phv_stage.toml --record -j 3` on the tile of R28
 (built from an empty folder by `make signoff`) ended in SIGNOFF PASS
@@ -446,8 +435,7 @@ does. Rerouting only the changed nets was tried on the tile (R22) and
 left 851,501 violations at 70% of the router's first pass.
 
 `doc/signoff_summary.rst` holds R34's tile and R37's top, from their
-whole sign-off runs; its top power (294.3 mW) and workload IR rows
-leave the tiles' own power out (record R37). The figures of the
+whole sign-off runs. The figures of the
 top's IR drop in shift before R16 came from a bump reader that fed VDD
 at the VSS bumps too.
 
